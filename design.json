@@ -1,0 +1,81 @@
+{
+  "top": "rwe",
+  "files": [
+    "rtl/rwe_reset_sync.sv",
+    "rtl/rwe_clock_gate.sv",
+    "rtl/rwe_ram_cache_data.sv",
+    "rtl/rwe_ram_cache_tag.sv",
+    "rtl/rwe_ram_state.sv",
+    "rtl/rwe_lane.sv",
+    "rtl/rwe_distributor.sv",
+    "rtl/rwe_packer.sv",
+    "rtl/rwe_feedthrough.sv",
+    "rtl/rwe_counters.sv",
+    "rtl/rwe_core_control.sv",
+    "rtl/rwe_control_registers.sv",
+    "rtl/rwe_axil_slave.sv",
+    "rtl/rwe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rwe_tb",
+    "files": [
+      "tb/rwe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=modes"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rwe_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "flow/constraints/rwe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_steps_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "RidgeWalker: Perfectly Pipelined Graph Random Walks on FPGAs"
+    ]
+  }
+}
