@@ -6,6 +6,19 @@
     "rtl/rwe_ram_cache_data.sv",
     "rtl/rwe_ram_cache_tag.sv",
     "rtl/rwe_ram_state.sv",
+    "rtl/rwe_column_response.sv",
+    "rtl/rwe_hash_round.sv",
+    "rtl/rwe_index_multiply.sv",
+    "rtl/rwe_path_buffer.sv",
+    "rtl/rwe_prefix_adder.sv",
+    "rtl/rwe_query_queue.sv",
+    "rtl/rwe_request_slice.sv",
+    "rtl/rwe_response_capture.sv",
+    "rtl/rwe_row_response.sv",
+    "rtl/rwe_row_stage.sv",
+    "rtl/rwe_sampler.sv",
+    "rtl/rwe_tag_pool.sv",
+    "rtl/rwe_walker_count.sv",
     "rtl/rwe_lane.sv",
     "rtl/rwe_distributor.sv",
     "rtl/rwe_packer.sv",
@@ -44,6 +57,8 @@
   "bench": {
     "top": "rwe_tb",
     "files": [
+      "tb/rwe_tb_pkg.sv",
+      "tb/rwe_memory_port.sv",
       "tb/rwe_tb.sv"
     ],
     "inc": [],
@@ -51,7 +66,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=modes"
+      "+test=modes",
+      "+test=backpressure",
+      "+test=unexpected",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=invalidate",
+      "+test=cache",
+      "+test=stall",
+      "+test=workload",
+      "+test=cache_workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,6 +73,8 @@ Memory side requirements
   must arrive within 1,024 cycles after the reset ends.
 * A response whose tag has no read in flight on that port is accepted,
   dropped, counted in ``UNEXPECTED_TAGS`` and sets ``STATUS.unexpected``.
+  Responses dropped during the drain window after a core reset are not
+  counted.
 
 Feedthrough (``clk``)
 
