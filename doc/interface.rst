@@ -70,7 +70,10 @@ Memory side requirements
   its responses are held back by a low ``rsp_ready``. A port that stops
   taking requests because its responses are stalled can deadlock the lane.
 * After a core reset, every response to a request issued before the reset
-  must arrive within 1,024 cycles after the reset ends.
+  must arrive within 1,024 cycles after the last reset ends.
+* A response must never carry a tag whose request has not been transferred
+  yet. The block judges a tag by its free-tag bitmap, so such a response is
+  taken as the answer to that request.
 * A response whose tag has no read in flight on that port is accepted,
   dropped, counted in ``UNEXPECTED_TAGS`` and sets ``STATUS.unexpected``.
   Responses dropped during the drain window after a core reset are not
@@ -111,7 +114,7 @@ Name              Offset   Type Reset        Meaning
 ``CONTROL``       0x004    RW   0            [0] enable, [1] cache enable, [2] invalidate
 ``SEED_LO``       0x008    RW   0x00000001   seed [31:0]
 ``SEED_HI``       0x00C    RW   0            seed [63:32]
-``WALKER_LIMIT``  0x010    RW   256          [8:0] live walkers per lane
+``WALKER_LIMIT``  0x010    RW   2 x TAGS     [8:0] live walkers per lane
 ``RETRY_LIMIT``   0x014    RW   16           [7:0] draws per rejection step
 ``STATUS``        0x018    RO/W1C            see below
 ``QUERIES``       0x020    RO   0            queries accepted
@@ -130,7 +133,7 @@ only; walks in flight finish. ``CONTROL.cache_enable`` can change at any
 time. Writing 1 to ``CONTROL.invalidate`` requests a sweep of every cache; the
 bit reads 1 until the sweep has ended, and a write of 1 meanwhile is ignored.
 
-``WALKER_LIMIT`` writes above 256 store 256. A limit of 0 stops admission to
+``WALKER_LIMIT`` writes above 2 x ``TAGS`` (256) store 2 x ``TAGS``. A limit of 0 stops admission to
 every lane.
 
 ``STATUS`` bits: [0] idle (no walker alive, queues, input register and path

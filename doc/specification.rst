@@ -22,7 +22,7 @@ Name           Value   Meaning
 ============== ======= ==========================================================
 ``LANES``      4       lanes, fixed
 ``TAGS``       128     read tags per memory port (64 to 128 accepted)
-``WALKER_LIMIT`` 256   default and largest admission limit per lane (2 x ``TAGS``)
+``WALKER_LIMIT`` 256   default and largest admission limit per lane, 2 x ``TAGS``
 ============== ======= ==========================================================
 
 Data formats
@@ -109,7 +109,7 @@ register.
 
 ::
 
-  key = {a[7:0], r[9:0], q[11:0], 34'b0} ^ {24'b0, offset[39:0]}
+  key = {q[11:0], r[9:0], 2'b0, offset[39:0]} ^ {8{a[7:0]}}
   x0  = key ^ seed
   x1  = (x0 + 64'h9E3779B97F4A7C15) ^ rotl(x0, 19) ^ rotl(x0, 41)
   x2  = (x1 + rotl(seed, 32))       ^ rotl(x1, 13) ^ rotl(x1, 29)
@@ -117,7 +117,12 @@ register.
   h   = (x3 + seed)                 ^ rotl(x3, 7)  ^ rotl(x3, 37)
 
 The row offset is part of the key, so walks that share a query tag draw
-independently once they stand on different vertices. Two walks with the same
+independently once they stand on different vertices. The attempt number is
+repeated in every byte of the key, so that the rounds mix it into every bit
+of the draw and the coin. With the attempt in the top byte alone, the draws
+of successive attempts were correlated (-0.27 and -0.75 between attempt 0
+and attempts 1 and 2 at seed 1), and a light neighbour of weight 1/4 beside
+one of weight 1 was taken 15.6% of the time instead of 20%. Two walks with the same
 start vertex, tag and length under one seed repeat each other exactly;
 software must change the seed between passes that reuse tags.
 
@@ -195,10 +200,14 @@ Admission
   Each lane counts its live walkers, from the cycle a query enters its query
   queue to the cycle its last record is written. The distributor hands the
   next query to a lane whose count is below ``WALKER_LIMIT`` and whose queue
-  has room, round robin. No walker holding a tag ever waits for a tag of the
-  other pool, so a lane can deadlock only with all row tags, all column tags
-  and one more walker alive; ``WALKER_LIMIT`` of at most 2 x ``TAGS`` rules
-  this out.
+  has room, round robin. A walker that waits for a tag of the other pool
+  holds at most a pin register's place, never a tag of the pool it waits
+  for, so a lane can only deadlock with every row tag and every column tag
+  held and further walkers waiting in the row stage and the row response
+  register. The lane model finds the smallest such deadlock at
+  2 x ``TAGS`` + 3 walkers (at two and three tags), so ``WALKER_LIMIT`` of
+  at most 2 x ``TAGS`` rules it out with a margin. A hit that waited in R2
+  for a column tag would deadlock at exactly 2 x ``TAGS``.
 
 Loop latency
   Counted from the cycle in which a column response's valid and ready are

@@ -70,7 +70,7 @@ package rwe_tb_pkg;
     logic [63:0] x1;
     logic [63:0] x2;
     logic [63:0] x3;
-    key = {attempt, remaining, tag, 34'b0} ^ {24'b0, offset};
+    key = {tag, remaining, 2'b0, offset} ^ {8{attempt}};
     x0 = key ^ seed;
     x1 = (x0 + 64'h9E3779B97F4A7C15) ^ rotl(x0, 19) ^ rotl(x0, 41);
     x2 = (x1 + rotl(seed, 32)) ^ rotl(x1, 13) ^ rotl(x1, 29);
