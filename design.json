@@ -10,7 +10,6 @@
     "rtl/rwe_hash_round.sv",
     "rtl/rwe_index_multiply.sv",
     "rtl/rwe_path_buffer.sv",
-    "rtl/rwe_prefix_adder.sv",
     "rtl/rwe_query_queue.sv",
     "rtl/rwe_request_slice.sv",
     "rtl/rwe_response_capture.sv",

@@ -71,9 +71,10 @@ Memory side requirements
   taking requests because its responses are stalled can deadlock the lane.
 * After a core reset, every response to a request issued before the reset
   must arrive within 1,024 cycles after the last reset ends.
-* A response must never carry a tag whose request has not been transferred
-  yet. The block judges a tag by its free-tag bitmap, so such a response is
-  taken as the answer to that request.
+* A tag is in flight from its request's transfer until its response is
+  taken. A response on a tag that is free, whose request is still waiting in
+  the block's request register, or whose response has already been taken,
+  is unexpected.
 * A response whose tag has no read in flight on that port is accepted,
   dropped, counted in ``UNEXPECTED_TAGS`` and sets ``STATUS.unexpected``.
   Responses dropped during the drain window after a core reset are not

@@ -22,6 +22,7 @@ module rwe_column_response (
   // outcomes
   input  logic         merge_ready,
   input  logic         record_open,
+  output logic         return_possible,
   output logic         return_valid,
   output logic [63:0]  return_walker,
   output logic         accepted,
@@ -43,7 +44,6 @@ module rwe_column_response (
   logic [127:0] decide_entry;
 
   logic         in_flight;
-  logic         drop;
   logic         answer;
   logic         go;
   logic [39:0]  neighbor;
@@ -64,16 +64,18 @@ module rwe_column_response (
   logic [9:0]   remaining_next;
   logic         decide_clock;
 
-  // a stalled decision reads its own tag again, because the store output lasts one cycle
-  assign go = decide_valid & merge_ready & record_open & (~retry_valid | retry_taken);
   // a tag is in flight while it is allocated and no stage of the lane holds it
   assign in_flight = allocated & ~held & ~(decide_valid & decide_tag == head_tag) & ~(retry_valid & retry_tag == head_tag);
-  assign drop = ~in_flight;
-  assign head_take = head_valid & (drop | ~decide_valid | go);
-  assign answer = head_take & ~drop;
-  assign unexpected = head_take & drop & ~drain;
-  assign state_read = answer | (decide_valid & ~go);
-  assign state_address = decide_valid & !go ? decide_tag : head_tag;
+
+  // the decision waits for every place that an outcome may need
+  assign go = decide_valid & merge_ready & record_open & (~retry_valid | retry_taken);
+  assign head_take = head_valid & (~in_flight | ~decide_valid | go);
+  assign answer = head_take & in_flight;
+  assign unexpected = head_take & ~in_flight & ~drain;
+
+  // a stalled decision reads its own tag again, because the store output lasts one cycle
+  assign state_read = answer | decide_valid & ~go;
+  assign state_address = decide_valid & ~go ? decide_tag : head_tag;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -118,6 +120,7 @@ module rwe_column_response (
   assign accepted_tag = decide_tag;
   assign rejection = go & ~accept;
   assign record_data = {last, 1'b0, remaining_next, query_tag, next_vertex};
+  assign return_possible = go & ~last;
   assign return_valid = accepted & ~last;
   assign return_walker = {mode, remaining_next, query_tag, next_vertex};
 

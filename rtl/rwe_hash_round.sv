@@ -11,14 +11,7 @@ module rwe_hash_round #(
   logic [63:0] first_rotation;
   logic [63:0] second_rotation;
 
-  rwe_prefix_adder #(
-    .WIDTH (64)
-  ) u_add (
-    .first  (state),
-    .second (addend),
-    .sum    (sum)
-  );
-
+  assign sum = state + addend;
   assign first_rotation = {state[63-FIRST:0], state[63:64-FIRST]};
   assign second_rotation = {state[63-SECOND:0], state[63:64-SECOND]};
   assign mixed = sum ^ first_rotation ^ second_rotation;

@@ -33,12 +33,6 @@ module rwe_index_multiply (
   logic [WIDTH-1:0]  sum;
   logic [WIDTH-1:0]  carry;
   logic [39:0]       stage_offset;
-  logic [79:0]       shifted_offset;
-  logic [79:0]       partial_sum;
-  logic [79:0]       partial_carry;
-  logic [79:0]       bias_sum;
-  logic [79:0]       bias_carry;
-  logic [79:0]       address_sum;
 
   // radix-4 Booth rows, the last row takes the +1 of every negated digit
   assign multiplier = {2'b00, degree};
@@ -96,21 +90,7 @@ module rwe_index_multiply (
     stage_offset <= offset;
   end
 
-  // offset plus the upper product bits, modulo 2**40, after two more 3:2 levels for the offset and the bias
-  assign shifted_offset = {stage_offset, 40'd0};
-  assign partial_sum = shifted_offset ^ 80'(sum) ^ 80'(carry);
-  assign partial_carry = (shifted_offset & 80'(sum) | shifted_offset & 80'(carry) | 80'(sum) & 80'(carry)) << 1;
-  assign bias_sum = partial_sum ^ partial_carry ^ -sign_bias();
-  assign bias_carry = (partial_sum & partial_carry | partial_sum & -sign_bias() | partial_carry & -sign_bias()) << 1;
-
-  rwe_prefix_adder #(
-    .WIDTH (80)
-  ) u_add (
-    .first  (bias_sum),
-    .second (bias_carry),
-    .sum    (address_sum)
-  );
-
-  assign address = address_sum[79:40];
+  // offset plus the upper product bits, modulo 2**40
+  assign address = 40'(({stage_offset, 40'd0} + 80'(sum) + 80'(carry) - sign_bias()) >> 40);
 
 endmodule

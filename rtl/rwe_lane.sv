@@ -64,6 +64,7 @@ module rwe_lane #(
   logic         queue_take;
 
   logic         merge_ready;
+  logic         return_possible;
   logic         return_valid;
   logic [63:0]  return_walker;
   logic         hit_valid;
@@ -162,29 +163,30 @@ module rwe_lane #(
 
   // merger and row stage
   rwe_row_stage u_row_stage (
-    .clk           (clk),
-    .rst           (rst),
-    .cache_enable  (cache_enable),
-    .sweep_start   (sweep_start),
-    .sweeping      (sweeping),
-    .return_valid  (return_valid),
-    .return_walker (return_walker),
-    .query_valid   (queue_valid),
-    .query_walker  (queue_walker),
-    .query_take    (queue_take),
-    .merge_ready   (merge_ready),
-    .fill_valid    (response_take),
-    .fill_vertex   (response_walker[39:0]),
-    .fill_entry    (response_entry),
-    .hit_valid     (hit_valid),
-    .hit_walker    (hit_walker),
-    .hit_entry     (hit_entry),
-    .hit_take      (hit_take),
-    .tag_available (row_tag_available),
-    .request_room  (row_room),
-    .miss          (row_miss),
-    .miss_walker   (row_miss_walker),
-    .parity_error  (parity_error)
+    .clk             (clk),
+    .rst             (rst),
+    .cache_enable    (cache_enable),
+    .sweep_start     (sweep_start),
+    .sweeping        (sweeping),
+    .return_possible (return_possible),
+    .return_valid    (return_valid),
+    .return_walker   (return_walker),
+    .query_valid     (queue_valid),
+    .query_walker    (queue_walker),
+    .query_take      (queue_take),
+    .merge_ready     (merge_ready),
+    .fill_valid      (response_take),
+    .fill_vertex     (response_walker[39:0]),
+    .fill_entry      (response_entry),
+    .hit_valid       (hit_valid),
+    .hit_walker      (hit_walker),
+    .hit_entry       (hit_entry),
+    .hit_take        (hit_take),
+    .tag_available   (row_tag_available),
+    .request_room    (row_room),
+    .miss            (row_miss),
+    .miss_walker     (row_miss_walker),
+    .parity_error    (parity_error)
   );
 
   // row port
@@ -375,35 +377,36 @@ module rwe_lane #(
   assign record_open = ~path_full & ~abnormal_pending;
 
   rwe_column_response u_column_response (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .drain         (drain),
-    .retry_limit   (retry_limit),
-    .head_valid    (column_head_valid),
-    .head_tag      (column_head_tag),
-    .head_data     (column_head_data),
-    .head_take     (column_head_take),
-    .allocated     (column_allocated),
-    .held          (sampler_holds | column_request_holds),
-    .state_read    (column_state_read),
-    .state_address (column_state_address),
-    .draw_word     (draw_read_word),
-    .walker_word   (walker_read_word),
-    .merge_ready   (merge_ready),
-    .record_open   (record_open),
-    .return_valid  (return_valid),
-    .return_walker (return_walker),
-    .accepted      (accepted),
-    .record_data   (step_record),
-    .accepted_tag  (accepted_tag),
-    .retry_valid   (retry_valid),
-    .retry_tag     (retry_tag),
-    .retry_state   (retry_state),
-    .retry_offset  (retry_offset),
-    .retry_taken   (sampler_open),
-    .rejection     (rejection),
-    .unexpected    (column_unexpected)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .drain           (drain),
+    .retry_limit     (retry_limit),
+    .head_valid      (column_head_valid),
+    .head_tag        (column_head_tag),
+    .head_data       (column_head_data),
+    .head_take       (column_head_take),
+    .allocated       (column_allocated),
+    .held            (sampler_holds | column_request_holds),
+    .state_read      (column_state_read),
+    .state_address   (column_state_address),
+    .draw_word       (draw_read_word),
+    .walker_word     (walker_read_word),
+    .merge_ready     (merge_ready),
+    .record_open     (record_open),
+    .return_possible (return_possible),
+    .return_valid    (return_valid),
+    .return_walker   (return_walker),
+    .accepted        (accepted),
+    .record_data     (step_record),
+    .accepted_tag    (accepted_tag),
+    .retry_valid     (retry_valid),
+    .retry_tag       (retry_tag),
+    .retry_state     (retry_state),
+    .retry_offset    (retry_offset),
+    .retry_taken     (sampler_open),
+    .rejection       (rejection),
+    .unexpected      (column_unexpected)
   );
 
   // record writer

@@ -13,41 +13,39 @@ module rwe_query_queue (
   input  logic        take
 );
 
-  logic        second_valid;
-  logic [63:0] second_data;
+  logic [63:0] entry [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
   logic [63:0] head_data;
-  logic        head_free;
-  logic        second_valid_next;
-  logic        head_valid_next;
 
+  // the late take moves only the read pointer, the entries load from the early admission
   assign admitted = query_valid & query_ready;
-  assign head_free = ~head_valid | take;
-  assign second_valid_next = ~head_free & (second_valid | admitted);
-  assign head_valid_next = ~head_free | second_valid | admitted;
+  assign count_next = count + 2'(admitted) - 2'(take);
+  assign head_valid = count != 2'd0;
 
-  // ready is a register and covers the query that may arrive in the cycle it falls
   always_ff @(posedge clk) begin
     if (rst) begin
       query_ready <= 1'b0;
-      head_valid <= 1'b0;
-      second_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
     end else begin
-      query_ready <= admit_next & ~second_valid_next;
-      head_valid <= head_valid_next;
-      second_valid <= second_valid_next;
+      query_ready <= admit_next & count_next != 2'd2;
+      write_pointer <= write_pointer ^ admitted;
+      read_pointer <= read_pointer ^ take;
+      count <= count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && second_valid)
-      head_data <= second_data;
-    else if (head_free && admitted)
-      head_data <= query_data;
-    if (admitted && !head_free)
-      second_data <= query_data;
+    if (admitted)
+      entry[write_pointer] <= query_data;
   end
 
   // walker word: vertex, query tag, remaining steps, mode
+  assign head_data = entry[read_pointer];
   assign head_walker = {head_data[63:62], head_data[49:40], head_data[61:50], head_data[39:0]};
 
 endmodule

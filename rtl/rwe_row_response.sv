@@ -24,13 +24,11 @@ module rwe_row_response (
 
   logic        held;
   logic [63:0] held_walker;
-  logic        drop;
 
   // responses without a read in flight are dropped, and after a reset they are not counted
-  assign drop = ~in_flight;
-  assign head_take = head_valid & (drop | ~walker_valid | taken);
-  assign state_read = head_take & ~drop;
-  assign unexpected = head_take & drop & ~drain;
+  assign head_take = head_valid & (~in_flight | ~walker_valid | taken);
+  assign state_read = head_take & in_flight;
+  assign unexpected = head_take & ~in_flight & ~drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -6,6 +6,7 @@ module rwe_row_stage (
   output logic        sweeping,
 
   // merger
+  input  logic        return_possible,
   input  logic        return_valid,
   input  logic [63:0] return_walker,
   input  logic        query_valid,
@@ -85,11 +86,11 @@ module rwe_row_stage (
   assign lookup_ready = ~lookup_valid | compare_ready;
   assign lookup_advance = lookup_valid & compare_ready;
 
-  // merger, held for a cycle when the fill has waited too long
+  // merger, held for a cycle when the fill has waited too long, so that the cache port is free next cycle
   assign fill_due = fill_pending & (&fill_age);
-  assign merge_ready = lookup_ready & ~fill_due;
-  assign merge = merge_ready & (return_valid | query_valid);
-  assign query_take = merge_ready & query_valid & ~return_valid;
+  assign merge_ready = lookup_ready & ~(fill_due & ~fill_write);
+  assign query_take = merge_ready & query_valid & ~return_possible;
+  assign merge = return_valid | query_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,9 +104,10 @@ module rwe_row_stage (
     end
   end
 
+  // a query waits while a step that may return is decided, so that the late accept selects no data
   always_ff @(posedge clk) begin
-    if (merge)
-      lookup_walker <= return_valid ? return_walker : query_walker;
+    if (merge_ready)
+      lookup_walker <= return_possible ? return_walker : query_walker;
     if (lookup_advance) begin
       compare_walker <= lookup_walker;
       compare_read <= cache_read;

@@ -55,7 +55,7 @@ module rwe_sampler (
   logic [55:0] entry_state;
   logic [39:0] entry_offset;
 
-  // stage registers: S1 holds the entry, S2 to S4 the hash rounds, S5 the hash, S6 the product in carry-save form
+  // S1 holds the entry, S2 to S5 the hash state, and the product of S6 is kept inside the multiply
   logic        s1_valid;
   logic        s1_abnormal;
   logic [6:0]  s1_tag;
@@ -184,6 +184,7 @@ module rwe_sampler (
     s6_tag <= s5_tag;
   end
 
+  // tags in the pipeline
   assign holds = s1_valid & ~s1_abnormal & s1_tag == check_tag
                | s2_valid & s2_tag == check_tag
                | s3_valid & s3_tag == check_tag
@@ -204,7 +205,7 @@ module rwe_sampler (
   assign walker_address = s1_tag;
   assign walker_word = {8'd0, s1_state};
 
-  assign key = {attempt, remaining, query_tag, 34'd0} ^ {24'd0, s1_offset};
+  assign key = {query_tag, remaining, 2'd0, s1_offset} ^ {8{attempt}};
 
   rwe_hash_round #(
     .FIRST  (19),

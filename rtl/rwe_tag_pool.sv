@@ -17,23 +17,25 @@ module rwe_tag_pool #(
 
   logic [127:0] free;
   logic [255:1] found;
+  logic [255:1] found_two;
   logic [6:0]   lowest [1:255];
 
   // find-first over the registered bitmap, as a binary tree with the tags at its leaves
   for (genvar tag = 0; tag < 128; tag++) begin : g_leaf
     assign found[128 + tag] = free[tag];
+    assign found_two[128 + tag] = 1'b0;
     assign lowest[128 + tag] = 7'(tag);
   end
 
   for (genvar node = 1; node < 128; node++) begin : g_node
     assign found[node] = found[2 * node] | found[2 * node + 1];
+    assign found_two[node] = found_two[2 * node] | found_two[2 * node + 1] | found[2 * node] & found[2 * node + 1];
     assign lowest[node] = found[2 * node] ? lowest[2 * node] : lowest[2 * node + 1];
   end
 
-  assign available = found[1];
   assign free_tag = lowest[1];
 
-  assign allocated = ~free[check_tag] & 32'(check_tag) < TAGS;
+  assign allocated = ~free[check_tag] & (32'(check_tag) < TAGS);
 
   // bitmap, with the tag decoders split in two to share their terms
   function automatic logic [127:0] decode(logic enable, logic [6:0] tag);
@@ -47,12 +49,14 @@ module rwe_tag_pool #(
     return mask;
   endfunction
 
+  // available is registered from the next bitmap, because the stall logic of the lane starts from it
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int tag = 0; tag < 128; tag++)
-        free[tag] <= tag < TAGS;
+      free <= 128'((129'd1 << TAGS) - 129'd1);
+      available <= 1'b1;
     end else begin
       free <= free & ~decode(allocate, free_tag) | decode(release_valid, release_tag);
+      available <= release_valid | (allocate ? found_two[1] : found[1]);
     end
   end
 
