@@ -1,0 +1,90 @@
+include flow/backend_settings.mk
+
+export $(filter STA_% CTS_% GRT_% DRT_% FINISH_%,$(.VARIABLES))
+
+BACKEND := $(COMMON) $(SCRIPTS)/corners.tcl
+BACKEND_VARS := STA_% SYNTH_MACROS FLOOR_PAD_SITES ROUTE_% $(COMMON_VARS)
+BACKEND_SETTINGS := flow/settings.mk flow/backend_settings.mk
+VIEWS := $(B)/views
+FIRST_CORNER := $(firstword $(STA_CORNERS))
+PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: cts groute route finish views cts-checks backend-checks backend-checks-bad
+
+cts: $(B)/8_cts.odb
+groute: $(B)/9_groute.odb
+route: $(B)/9_route.odb
+finish: $(B)/final.odb
+views: $(foreach corner,$(STA_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).gds
+
+# clock tree
+$(B)/sig/cts: $(B)/7_place.odb $(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
+	$(call sign,$(BACKEND_VARS) CTS_% MACRO_HALO_UM)
+
+$(B)/8_cts.odb: $(B)/sig/cts
+	$(call run,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
+
+# global route and its repair
+$(B)/sig/groute: $(B)/8_cts.odb $(BACKEND) $(SCRIPTS)/route.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS GRT_%)
+
+$(B)/9_groute.odb: $(B)/sig/groute
+	$(call run,groute,env ROUTE_STEP=global $(OPENROAD) $(SCRIPTS)/route.tcl)
+
+# detailed route
+$(B)/sig/route: $(B)/9_groute.odb $(BACKEND) $(SCRIPTS)/route.tcl FORCE
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_%)
+
+$(B)/9_route.odb: $(B)/sig/route
+	$(call run,route,env ROUTE_STEP=detail $(OPENROAD) $(SCRIPTS)/route.tcl)
+
+# fill, database, GDS and picture
+$(B)/sig/finish: $(B)/9_route.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream.py FORCE
+	$(call sign,FINISH_% SYNTH_MACROS $(COMMON_VARS))
+
+$(B)/final.odb $(B)/final.def $(B)/final.gds $(B)/final.png &: $(B)/sig/finish
+	$(call run,finish,$(OPENROAD) $(SCRIPTS)/finish.tcl)
+
+# hand-off views, one session a corner; the first corner's also writes the
+# netlist, the abstract and the SDC
+$(VIEWS)/$(DESIGN_TOP).gds: $(B)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+define corner_rules
+$(VIEWS)/$(DESIGN_TOP)_$(1).lib $(VIEWS)/$(DESIGN_TOP)_$(1).spef &: $(B)/final.odb $(BACKEND) $(SCRIPTS)/views.tcl $(SDC_FUNC)
+	$$(call run,views_$(1),env VIEWS_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/views.tcl)
+
+$(B)/reports/final_latencies_$(1).txt: $(VIEWS)/$(DESIGN_TOP)_$(1).spef $(SCRIPTS)/timing.tcl
+	$$(call run,timing_final_$(1),env TIMING_STAGE=final TIMING_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/timing.tcl)
+
+$(B)/reports/8_cts_latencies_$(1).txt: $(B)/8_cts.odb $(BACKEND) $(SCRIPTS)/timing.tcl $(SDC_FUNC)
+	$$(call run,timing_cts_$(1),env TIMING_STAGE=8_cts TIMING_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/timing.tcl)
+endef
+$(foreach corner,$(STA_CORNERS),$(eval $(call corner_rules,$(corner))))
+
+$(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).sdc: $(VIEWS)/$(DESIGN_TOP)_$(FIRST_CORNER).lib
+
+# rule figures, SLVT share and clock skew
+$(B)/reports/%_rules.json: $(B)/%.odb $(SCRIPTS)/dump_rules.py
+	$(call run,rules_$*,env DUMP_STAGE=$* $(PYTHON_OPENROAD) $(SCRIPTS)/dump_rules.py)
+
+backend-checks: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt)
+	python3 $(CHECKS)/rules.py $(B)/reports/final_rules.json $(BACKEND_SETTINGS)
+	python3 $(CHECKS)/slvt.py $(B)/reports/final_rules.json $(BACKEND_SETTINGS)
+	python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt)
+
+cts-checks: $(B)/reports/8_cts_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/8_cts_latencies_$(corner).txt)
+	python3 $(CHECKS)/slvt.py $(B)/reports/8_cts_rules.json $(BACKEND_SETTINGS)
+	python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(foreach corner,$(STA_CORNERS),$(B)/reports/8_cts_latencies_$(corner).txt)
+
+# every check must fail on a copy of its input with one fault put in
+backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt)
+	@mkdir -p $(B)/bad
+	python3 $(CHECKS)/tamper.py $(B)/bad $(B)/reports/final_rules.json $(B)/reports/final_latencies_$(FIRST_CORNER).txt
+	@for fault in trunk padding track slvt; do \
+	  if python3 $(CHECKS)/$$( [ $$fault = slvt ] && echo slvt || echo rules ).py $(B)/bad/$$fault.json $(BACKEND_SETTINGS); \
+	  then echo "the check passed a layout with a $$fault fault"; exit 1; fi; done
+	@if python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(B)/bad/skew.txt; \
+	then echo "the check passed a skewed tree"; exit 1; fi
+	@echo "every check failed on its faulty input"

@@ -1,0 +1,31 @@
+# timing corners of the back end, named as the kit's Liberty files, slow first
+STA_CORNERS := SS FF
+
+# clock tree
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER_UM := 40
+CTS_WIRE_LAYER := M5
+CTS_TRUNK_LAYERS := M6-M7
+CTS_TRUNK_SHARE_MIN := 0.95
+CTS_SKEW_MAX_PS := 80
+CTS_MACRO_LEAD_PS := 40
+CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_L
+CTS_MACRO_REACH_UM := 60
+CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+CTS_CONTROL_BALANCE_PS := 10
+CTS_DOMAIN_OFFSET_MAX_PS := 50
+CTS_SETUP_MARGIN_PS := 5
+CTS_HOLD_MARGIN_PS := 5
+
+# global route, with the share of each layer's tracks held back
+GRT_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
+GRT_CONGESTION_ITERATIONS := 100
+
+# detailed route
+DRT_END_ITERATION := 64
+
+# fill and GDS; the kit has no layout of its SRAM and register file macros
+FINISH_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FINISH_GDS_ALLOW_EMPTY := fake.*

@@ -1,0 +1,123 @@
+set build $::env(BUILD_DIR)
+set lib_dir $::env(LIB_DIR)
+set lef_dir $::env(LEF_DIR)
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+set libraries {}
+foreach vt {LVT SLVT} {
+  lappend libraries \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $::env(SYNTH_MACROS) {
+  lappend libraries $lib_dir/$macro.lib
+}
+
+proc read_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib $::libraries {
+    read_liberty $lib
+  }
+}
+
+proc read_physical {} {
+  read_lef $::lef_dir/asap7_tech_1x_201209.lef
+  read_lef $::lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $::lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro $::env(SYNTH_MACROS) {
+    read_lef $::lef_dir/$macro.lef
+  }
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db $::build/$name.odb
+}
+
+# kit wire parasitics, and M8 and M9, which the kit leaves without resistance
+proc set_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc write_stage {name} {
+  write_db $::build/$name.odb
+}
+
+# One site beside every scan flop, clock gate and cell of four or more inputs.
+# dpl keeps padding in the session only, so every placing stage sets it again.
+proc set_padding {} {
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set inputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      set name [$master getName]
+      if {[string match SDFH* $name] || [string match ICG* $name] || $inputs >= 4} {
+        lappend padded $name
+      }
+    }
+  }
+  set sites $::env(FLOOR_PAD_SITES)
+  set_placement_padding -masters $padded -left $sites -right $sites
+  return $padded
+}
+
+proc set_dont_use_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL*}
+}
+
+# the register next to each pin of a port pattern, through buffers and inverters
+proc port_registers {pattern} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set inst [next_register [$bterm getNet] [$bterm getIoType]]
+    if {$inst eq ""} {
+      error "[$bterm getName] has no register next to its pin"
+    }
+    lappend registers [$bterm getName] $inst
+  }
+  return $registers
+}
+
+proc next_register {net direction} {
+  while {1} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+        lappend found [$iterm getInst]
+      }
+    }
+    if {[llength $found] != 1} {
+      return ""
+    }
+    set inst [lindex $found 0]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    if {$direction eq "INPUT"} {
+      set net [[$inst getFirstOutput] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}

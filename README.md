@@ -1,0 +1,51 @@
+# rwe: graph random-walk engine
+
+`rwe` takes walk queries on a 64-bit AXI4-Stream, walks each query through a
+graph in memory by two dependent reads a step (row entry, then column entry),
+and returns the visited vertices as path records on a 256-bit AXI4-Stream.
+Four lanes each retire one uniform or alias step per cycle while the read
+latency stays under about 110 cycles. It is one flat ASAP7 block of about
+50,000 placed cells and 24 SRAM macros, built for 1.0 GHz at SS (0.63 V,
+100 C).
+
+The specification is in `doc/specification.rst`, the ports and registers in
+`doc/interface.rst`, the design review in `doc/design_review.rst`, and the
+run records in `runs/`.
+
+## Status
+
+Not signed off. The table gives the targets against measured results; each
+figure names the run and commit that made it.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Clock (`clk`, SS) | 1.0 GHz, placed WNS >= -0.050 ns before RTL freeze | not measured yet | |
+| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | not measured yet | |
+| Synthesized cells | about 45,000 | not measured yet | |
+| Placed cells after routing | about 50,000 | not routed yet | |
+| SLVT share | <= 28% | not measured yet | |
+| Core skew | <= 80 ps | no clock tree yet | |
+| Starting utilization | 48% | not measured yet | |
+| Static IR drop | <= 2% per rail | not measured yet | |
+| Rule figures | 95% trunk on M6/M7; no padded cells abutting; no shape on a reserved track | not measured yet | |
+| Feedthrough | exactly two cycles | not measured yet | |
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command;
+only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make,
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, whose
+Liberty, LEF and GDS files are read where they lie. The Murphi models need
+Debian's `rumur`.
+
+## Test command
+
+    make ci
+
+It runs `signoff run signoff/rwe.toml --only lock,design,bench`, the flow
+through global placement with its checks, `signoff run --early` on the
+placed database, and the floorplan and scan check. `.ci/run` installs what
+it uses and runs the same command.
+
+`rwe` is the only level, so no flat timing across a hierarchy is needed.
