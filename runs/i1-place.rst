@@ -82,6 +82,14 @@ Run times on 8 threads: synthesis 143 s, floorplan to scan 94 s,
 placement 2,151 s (most of it in setup repair of all endpoints), peak
 memory 1.1 GB.
 
-Not checked in this run: the project's floorplan and scan check and the
-constraint check (their make targets were being written), and hold with a
-built clock tree.
+The project's checks were run afterwards on this database with the flow
+of commit 108aaac (``make checks``, the two databases taken as built):
+the floorplan and scan check gave 0 failures and 12,045 passes (outline,
+starting utilization, pin sides and pitches, macro lanes, orientation and
+keep-outs, feedthrough columns, reserved tracks, padding, 16 scan chains
+balanced, signal layers), and the constraint check found no unconstrained
+endpoint, unmatched constraint, illegal macro or unconnected supply pin in
+either mode.
+
+Not checked in this run: hold with a built clock tree, and anything after
+placement.

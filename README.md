@@ -14,21 +14,28 @@ run records in `runs/`.
 
 ## Status
 
+![placed layout](doc/place.png)
+
 Not signed off. The table gives the targets against measured results; each
 figure names the run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock (`clk`, SS) | 1.0 GHz, placed WNS >= -0.050 ns before RTL freeze | not measured yet | |
-| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | not measured yet | |
-| Synthesized cells | about 45,000 | not measured yet | |
-| Placed cells after routing | about 50,000 | not routed yet | |
-| SLVT share | <= 28% | not measured yet | |
+| Placed timing, `func`, SS, OCV, uncertainty | WNS >= -0.050 ns at 1.0 ns | WNS 0.000 ns, TNS 0.000 ns | i1, 9b5613a |
+| Clock at sign-off | 1.0 GHz, all modes and corners | not routed yet | |
+| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 | fn2, 9b5613a |
+| Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | fn2, 9b5613a |
+| Loop latency | <= 7 cycles | 6 cycles | fn2, 9b5613a |
+| Cells at synthesis | about 45,000 | 78,036 (open: see runs/i1-place.rst) | i1, 9b5613a |
+| Placed cells | about 50,000 after routing | 81,453 after placement | i1, 9b5613a |
+| `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
+| SLVT share | <= 28% | 0.3% after placement | i1, 9b5613a |
+| Starting utilization, outline | 48%, 2:1 | 48.06%, 298.08 x 149.04 um die | i1, 9b5613a |
+| Feedthrough | exactly two cycles | two cycles in every bench run (RTL) | fn2, 9b5613a |
 | Core skew | <= 80 ps | no clock tree yet | |
-| Starting utilization | 48% | not measured yet | |
 | Static IR drop | <= 2% per rail | not measured yet | |
-| Rule figures | 95% trunk on M6/M7; no padded cells abutting; no shape on a reserved track | not measured yet | |
-| Feedthrough | exactly two cycles | not measured yet | |
+| Rule figures | 95% trunk on M6/M7; no padded cells abutting; no shape on a reserved track | padding and reserved-track blockages checked at placement; trunk not built yet | i1, 108aaac |
+| Mutants, coverage | signoff bars | pass, 4 survivors listed | mut2, 9b5613a |
 
 ## Tools
 
