@@ -61,7 +61,13 @@
       "tb/rwe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/graph_rows.hex",
+      "tests/cases/graph_columns.hex",
+      "tests/cases/queries.hex",
+      "tests/cases/expected.hex",
+      "tests/cases/settings.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -74,7 +80,9 @@
       "+test=cache",
       "+test=stall",
       "+test=workload",
-      "+test=cache_workload"
+      "+test=cache_workload",
+      "+test=tags",
+      "+test=golden"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,9 +68,34 @@ module rwe_memory_port #(
     rsp_data = '0;
   end
 
+  // draws update random_state in place, because when it was passed to the
+  // package functions as an inout argument, it became a local of the clocked
+  // block under Verilator 5.046 and restarted from 0 in every cycle
+  function automatic logic [63:0] draw();
+    random_state = random_state + 64'h9E3779B97F4A7C15;
+    return mix64(random_state);
+  endfunction
+
+  function automatic int unsigned draw_below(input int unsigned bound);
+    logic [63:0] value;
+    value = draw();
+    if (bound == 0)
+      return 0;
+    return int'(value[31:0] % bound);
+  endfunction
+
+  function automatic int draw_range(input int low, input int high);
+    if (high <= low)
+      return low;
+    return low + int'(draw_below(high - low + 1));
+  endfunction
+
   function automatic logic [WIDTH-1:0] lookup(input logic [39:0] address);
-    if (COLUMN)
+    if (COLUMN) begin
+      if (!is_column(address))
+        fail($sformatf("%m: column read of entry %h, which is not in the graph", address));
       return WIDTH'(column_entry(address));
+    end
     if (!is_vertex(address))
       fail($sformatf("%m: row read of vertex %h, which is not in the graph", address));
     return WIDTH'(row_entry(address));
@@ -99,7 +124,7 @@ module rwe_memory_port #(
         ready_count++;
     if (ready_count == 0)
       return -1;
-    choice = int'(random_below(random_state, ready_count));
+    choice = int'(draw_below(ready_count));
     for (int tag = 0; tag < TAGS; tag++)
       if (pending[tag] && !offered[tag] && due[tag] <= now + 1) begin
         if (choice == 0)
@@ -132,12 +157,13 @@ module rwe_memory_port #(
     // request taken
     if (req_valid && req_ready) begin
       if (pending[req_tag])
-        fail($sformatf("%m: request with tag %0d, which is still outstanding", req_tag));
+        fail($sformatf("%m: request with tag %0d, which is still outstanding (%0d reads outstanding)",
+                       req_tag, outstanding));
       if (offering_injected && rsp_valid && rsp_tag == req_tag)
         fail($sformatf("%m: tag %0d requested while an unexpected response with it waits", req_tag));
       pending[req_tag] = 1'b1;
       offered[req_tag] = 1'b0;
-      due[req_tag] = now + longint'(random_range(random_state, latency_min, latency_max));
+      due[req_tag] = now + longint'(draw_range(latency_min, latency_max));
       data[req_tag] = lookup(req_addr);
       outstanding++;
     end
@@ -152,11 +178,11 @@ module rwe_memory_port #(
           offering_injected = 1'b1;
           rsp_valid <= 1'b1;
           rsp_tag <= 7'(tag);
-          rsp_data <= WIDTH'({4{next_random(random_state)}});
+          rsp_data <= WIDTH'({4{draw()}});
         end
       end
       if (tag < 0) begin
-        if (!hold && int'(random_below(random_state, 1000)) >= gap_permille)
+        if (!hold && int'(draw_below(1000)) >= gap_permille)
           tag = ready_response();
         if (tag >= 0) begin
           offered[tag] = 1'b1;
@@ -172,8 +198,8 @@ module rwe_memory_port #(
     // request back-pressure
     if (busy_left > 0)
       busy_left--;
-    else if (int'(random_below(random_state, 1000)) < busy_permille)
-      busy_left = random_range(random_state, 1, busy_length);
+    else if (int'(draw_below(1000)) < busy_permille)
+      busy_left = draw_range(1, busy_length);
     req_ready <= active && (busy_left == 0) && (outstanding < TAGS);
   end
 

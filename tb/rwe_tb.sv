@@ -338,6 +338,20 @@ module rwe_tb;
   longint      steps_total;
   bit          check_unexpected;
 
+  // port pressure since the last clear
+  int          outstanding_peak [8];
+  int          requests_refused [8];
+
+  // golden case
+  localparam int GOLDEN_WORDS = 1024;
+  logic [63:0]  golden_settings [6];
+  logic [63:0]  golden_rows [GOLDEN_WORDS];
+  logic [127:0] golden_columns [GOLDEN_WORDS];
+  logic [63:0]  golden_queries [GOLDEN_WORDS];
+  logic [63:0]  golden_expected [GOLDEN_WORDS];
+  bit           collect_records;
+  logic [63:0]  collected [4096][$];
+
   // single walker checks
   bit          single_walker;
   walker_t     track_walker;
@@ -379,6 +393,15 @@ module rwe_tb;
       fail("bench ran out of query tags");
     tag = free_tags.pop_front();
     return {2'(mode), tag, 10'(length), vertex};
+  endfunction
+
+  function automatic void claim_tag(input logic [11:0] tag);
+    foreach (free_tags[i])
+      if (free_tags[i] == tag) begin
+        free_tags.delete(i);
+        return;
+      end
+    fail($sformatf("query tag %0d is not free", tag));
   endfunction
 
   function automatic logic [39:0] random_vertex();
@@ -482,6 +505,8 @@ module rwe_tb;
       fail($sformatf("cycle %0d: lane %0d walk %0d record %h, expected %h (vertex %h tag %0d remaining %0d abnormal %b last %b)",
                      cycle, lane, tag, record, expected, expected[39:0], expected[51:40], expected[61:52],
                      expected[62], expected[63]));
+    if (collect_records)
+      collected[tag].push_back(record);
     records_lane[lane]++;
     draws_lane[lane] += draws;
     if (!expected[62]) begin
@@ -686,6 +711,25 @@ module rwe_tb;
       end
     end
   end
+
+  // port pressure
+  always @(posedge clk)
+    for (int lane = 0; lane < 4; lane++) begin
+      if (row_req_valid[lane] && !row_req_ready[lane])
+        requests_refused[lane]++;
+      if (column_req_valid[lane] && !column_req_ready[lane])
+        requests_refused[4 + lane]++;
+      for (int port = lane; port < 8; port += 4)
+        if (outstanding[port] > outstanding_peak[port])
+          outstanding_peak[port] = outstanding[port];
+    end
+
+  function automatic void clear_pressure();
+    for (int port = 0; port < 8; port++) begin
+      outstanding_peak[port] = 0;
+      requests_refused[port] = 0;
+    end
+  endfunction
 
   // control port reset windows and protocol
   always @(posedge axil_clk) begin
@@ -1135,6 +1179,24 @@ module rwe_tb;
                (hits * 1000 / records) % 10, records);
   endfunction
 
+  // every lookup is a row read with the cache off, and with it on at most
+  // max_percent of the lookups of any lane are
+  function automatic void check_cache_use(input string phase, input bit enabled, input int max_percent);
+    longint hits;
+    for (int lane = 0; lane < 4; lane++) begin
+      hits = records_lane[lane] - row_reads_lane[lane];
+      $display("%s: lane %0d made %0d row reads and %0d cache hits for %0d lookups", phase, lane,
+               row_reads_lane[lane], hits, records_lane[lane]);
+      if (records_lane[lane] == 0)
+        fail($sformatf("%s: lane %0d made no lookups", phase, lane));
+      else if (!enabled && hits != 0)
+        fail($sformatf("%s: lane %0d had %0d cache hits with the cache off", phase, lane, hits));
+      else if (enabled && (hits == 0 || row_reads_lane[lane] * 100 > records_lane[lane] * max_percent))
+        fail($sformatf("%s: lane %0d made %0d row reads for %0d lookups, more than %0d %%", phase, lane,
+                       row_reads_lane[lane], records_lane[lane], max_percent));
+    end
+  endfunction
+
   // returns the largest number of walks in flight in one lane
   function automatic int report_walkers(input string phase);
     int alive [5];
@@ -1292,6 +1354,7 @@ module rwe_tb;
     $display("loop latency: worst %0d cycles over %0d steps", loop_worst, loop_samples);
     $display("FIGURE loop_latency_cycles %0d", loop_worst);
     check_counters("single walkers");
+    check_cache_use("single walkers", 1'b0, 0);
 
     // many walkers, cache on
     set_control(1'b1, 1'b1);
@@ -1633,6 +1696,7 @@ module rwe_tb;
     wait_idle("high hit rate", 100000);
     check_counters("high hit rate");
     report_hit_rate("high hit rate");
+    check_cache_use("high hit rate", 1'b1, 50);
 
     // shared indexes, row requests held back in stretches
     invalidate(1'b1);
@@ -1740,6 +1804,259 @@ module rwe_tb;
     check_counters("workload");
     if (cache)
       report_hit_rate("workload");
+    else
+      check_cache_use("workload", 1'b0, 0);
+  endtask
+
+  // walkers alive for many slow reads, so that nearly every tag of a pool is
+  // in flight and tags are freed in random order; a column tag is taken on
+  // entry to the sampler, several cycles before its request leaves
+  task automatic saturate(input string phase, input int first, input int last, input bit cache,
+                          input int least);
+    longint start;
+    int full;
+    set_control(1'b1, cache);
+    set_memory(0, 7, 1, 8, 0, 1, 0);
+    set_memory(first, last, 150, 400, 0, 1, 0);
+    clear_pressure();
+    start_feed(10, 40, 4'b0111, 10);
+    start = cycle;
+    do begin
+      wait_cycles(500);
+      full = 0;
+      for (int port = first; port <= last; port++)
+        if (outstanding_peak[port] >= least)
+          full++;
+    end while (full < last - first + 1 && cycle - start < 20000);
+    wait_cycles(4000);
+    $display("%s: peak reads outstanding %0d %0d %0d %0d, walks in flight %0d", phase,
+             outstanding_peak[first], outstanding_peak[first + 1], outstanding_peak[first + 2],
+             outstanding_peak[first + 3], walks_active);
+    if (full < last - first + 1)
+      fail($sformatf("%s: only %0d ports reached %0d reads in flight", phase, full, least));
+    feeding = 1'b0;
+    set_memory(0, 7, 1, 20, 0, 1, 0);
+    wait_idle(phase, 100000);
+    check_counters(phase);
+  endtask
+
+  task automatic test_tags();
+    int refused;
+    int drop_permille [3] = '{300, 600, 1000};
+
+    build_graph(64'h7A95_0001, SHAPE_DISTINCT_INDEX, 200, 0, 16, -1);
+    add_extreme_vertices(64'h7A95_0002);
+    set_control(1'b1, 1'b1);
+    configure_walks(64'h7A95_5EED_0000_0001, 8'd4);
+
+    // column ready low for single cycles while the hits keep the samplers busy;
+    // at 1000 permille ready alternates every cycle
+    set_memory(0, 7, 1, 8, 0, 1, 0);
+    feed_backlog = 32;
+    start_feed(10, 40, 4'b0111, 10);
+    foreach (drop_permille[pattern]) begin
+      set_memory(4, 7, 1, 8, drop_permille[pattern], 1, 0);
+      clear_pressure();
+      wait_cycles(1500);
+      for (int lane = 0; lane < 4; lane++) begin
+        refused = requests_refused[4 + lane];
+        if (refused < 100)
+          fail($sformatf("lane %0d: only %0d column requests refused at %0d permille", lane, refused,
+                         drop_permille[pattern]));
+      end
+      $display("single-cycle column back-pressure at %0d permille: requests refused %0d %0d %0d %0d",
+               drop_permille[pattern], requests_refused[4], requests_refused[5], requests_refused[6],
+               requests_refused[7]);
+    end
+    feeding = 1'b0;
+    set_memory(4, 7, 1, 8, 0, 1, 0);
+    wait_idle("column back-pressure", 100000);
+    check_counters("column back-pressure");
+
+    saturate("row tags", 0, 3, 1'b0, 128);
+    saturate("column tags", 4, 7, 1'b1, 124);
+  endtask
+
+  // the case written by model/rwe_model.py golden; each file starts with a
+  // comment line, and a word of all ones marks an entry the file left unset
+  function automatic void read_golden(input string name, input int count, output bit good);
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    good = 1'b1;
+    if (count < 1 || count >= GOLDEN_WORDS) begin
+      fail($sformatf("%s: %0d words do not fit the bench", path, count));
+      good = 1'b0;
+      return;
+    end
+    case (name)
+      "graph_rows": begin
+        foreach (golden_rows[i])
+          golden_rows[i] = '1;
+        $readmemh(path, golden_rows);
+        good = golden_rows[count - 1] !== '1 && golden_rows[count] === '1;
+      end
+      "graph_columns": begin
+        foreach (golden_columns[i])
+          golden_columns[i] = '1;
+        $readmemh(path, golden_columns);
+        good = golden_columns[count - 1] !== '1 && golden_columns[count] === '1;
+      end
+      "queries": begin
+        foreach (golden_queries[i])
+          golden_queries[i] = '1;
+        $readmemh(path, golden_queries);
+        good = golden_queries[count - 1] !== '1 && golden_queries[count] === '1;
+      end
+      default: begin
+        foreach (golden_expected[i])
+          golden_expected[i] = '1;
+        $readmemh(path, golden_expected);
+        good = golden_expected[count - 1] !== '1 && golden_expected[count] === '1;
+      end
+    endcase
+    if (!good)
+      fail($sformatf("%s does not hold exactly %0d words", path, count));
+  endfunction
+
+  // records of one query from expected.hex, which ends each walk with its last record
+  function automatic int golden_walk(input int first, input int count, input logic [11:0] tag);
+    int last;
+    last = first;
+    while (last < count && golden_expected[last][51:40] == tag && !golden_expected[last][63])
+      last++;
+    if (last >= count || golden_expected[last][51:40] != tag) begin
+      fail($sformatf("expected.hex: no last record of walk %0d from word %0d", tag, first));
+      return count;
+    end
+    return last + 1;
+  endfunction
+
+  // the bench's own walk reference against the model's records, without the design
+  function automatic void check_reference(input int queries, input int records, input logic [63:0] seed,
+                                          input logic [7:0] retry_limit);
+    walker_t walker;
+    logic [63:0] record;
+    int draws;
+    bit finished;
+    int word;
+    int mismatches;
+    word = 0;
+    mismatches = 0;
+    for (int query = 0; query < queries; query++) begin
+      walker = '{vertex: golden_queries[query][39:0], remaining: golden_queries[query][49:40],
+                 tag: golden_queries[query][61:50], mode: golden_queries[query][63:62]};
+      do begin
+        walk_step(seed, retry_limit, walker, record, draws, finished);
+        if (word >= records || record !== golden_expected[word]) begin
+          mismatches++;
+          fail($sformatf("bench reference: query %0d record %h, expected.hex word %0d holds %h", query, record,
+                         word, word < records ? golden_expected[word] : 64'b0));
+        end
+        word++;
+      end while (!finished && word < records + 1);
+    end
+    if (word != records)
+      fail($sformatf("bench reference: %0d records, expected.hex holds %0d", word, records));
+    $display("bench reference: %0d records of %0d queries compared, %0d differ", word, queries, mismatches);
+  endfunction
+
+  task automatic golden_pass(input string phase, input int queries, input int records);
+    logic [11:0] tag;
+    int first;
+    int next;
+    int mismatches;
+
+    foreach (collected[i])
+      collected[i].delete();
+    collect_records = 1'b1;
+    for (int query = 0; query < queries; query++) begin
+      claim_tag(golden_queries[query][61:50]);
+      query_queue.push_back(golden_queries[query]);
+    end
+    wait_idle(phase, 100000);
+    collect_records = 1'b0;
+
+    first = 0;
+    mismatches = 0;
+    for (int query = 0; query < queries; query++) begin
+      tag = golden_queries[query][61:50];
+      next = golden_walk(first, records, tag);
+      if (collected[tag].size() != next - first) begin
+        mismatches++;
+        fail($sformatf("%s: walk %0d returned %0d records, expected.hex holds %0d", phase, tag,
+                       collected[tag].size(), next - first));
+      end
+      for (int step = 0; step < collected[tag].size() && first + step < next; step++)
+        if (collected[tag][step] !== golden_expected[first + step]) begin
+          mismatches++;
+          fail($sformatf("%s: walk %0d record %0d is %h, expected.hex holds %h", phase, tag, step,
+                         collected[tag][step], golden_expected[first + step]));
+        end
+      first = next;
+    end
+    if (first != records)
+      fail($sformatf("%s: the queries account for %0d of %0d expected records", phase, first, records));
+    $display("%s: %0d records of %0d queries compared with expected.hex, %0d differ", phase, records,
+             queries, mismatches);
+    check_counters(phase);
+  endtask
+
+  task automatic test_golden();
+    int row_count;
+    int column_count;
+    int query_count;
+    int record_count;
+    bit good;
+    bit all_good;
+
+    foreach (golden_settings[i])
+      golden_settings[i] = '1;
+    $readmemh("tests/cases/settings.hex", golden_settings);
+    foreach (golden_settings[i])
+      if (golden_settings[i] === '1) begin
+        fail("tests/cases/settings.hex holds fewer than six words");
+        return;
+      end
+    row_count = int'(golden_settings[0]);
+    column_count = int'(golden_settings[1]);
+    query_count = int'(golden_settings[2]);
+    record_count = int'(golden_settings[3]);
+    $display("golden case: %0d rows, %0d column entries, %0d queries, %0d records, seed %h, retry limit %0d",
+             row_count, column_count, query_count, record_count, golden_settings[4], golden_settings[5]);
+    read_golden("graph_rows", row_count, all_good);
+    read_golden("graph_columns", column_count, good);
+    all_good &= good;
+    read_golden("queries", query_count, good);
+    all_good &= good;
+    read_golden("expected", record_count, good);
+    all_good &= good;
+    if (!all_good)
+      return;
+
+    clear_graph(64'b0);
+    for (int vertex = 0; vertex < row_count; vertex++)
+      add_vertex(40'(vertex), golden_rows[vertex][39:0], golden_rows[vertex][63:40]);
+    for (int index = 0; index < column_count; index++)
+      add_column(40'(index), golden_columns[index]);
+    check_reference(query_count, record_count, golden_settings[4], golden_settings[5][7:0]);
+
+    // cache off and short reads, then the cache on with reads in random order
+    // and back-pressure, then again with the cache warm
+    set_memory(0, 7, 1, 6, 0, 1, 0);
+    set_control(1'b1, 1'b0);
+    configure_walks(golden_settings[4], golden_settings[5][7:0]);
+    golden_pass("golden, cache off", query_count, record_count);
+    check_cache_use("golden, cache off", 1'b0, 0);
+
+    invalidate(1'b1);
+    set_memory(0, 7, 1, 60, 100, 4, 100);
+    path_busy_permille = 100;
+    path_busy_length = 6;
+    query_gap_permille = 200;
+    golden_pass("golden, cold cache", query_count, record_count);
+
+    set_memory(0, 7, 20, 120, 0, 1, 0);
+    golden_pass("golden, warm cache", query_count, record_count);
   endtask
 
   // start
@@ -1808,6 +2125,8 @@ module rwe_tb;
     beats_taken = 0;
     steps_total = 0;
     check_unexpected = 1'b1;
+    collect_records = 1'b0;
+    clear_pressure();
     single_walker = 1'b0;
     track_responses = 0;
     track_continues = 1'b0;
@@ -1860,6 +2179,8 @@ module rwe_tb;
       "stall":          test_stall();
       "workload":       test_workload(1'b0, "steps_per_kcycle");
       "cache_workload": test_workload(1'b1, "cache_low_hit_steps_per_kcycle");
+      "tags":           test_tags();
+      "golden":         test_golden();
       default:          fail({"unknown test ", test_name});
     endcase
 

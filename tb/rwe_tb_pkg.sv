@@ -20,9 +20,11 @@ package rwe_tb_pkg;
   // there run up to the retry limit
   localparam logic [7:0] ZERO_WEIGHT_REGION = 8'hA5;
 
-  logic [63:0] row_table [logic [39:0]];
-  logic [39:0] vertices [$];
-  logic [63:0] graph_key;
+  logic [63:0]  row_table [logic [39:0]];
+  logic [127:0] column_table [logic [39:0]];
+  bit           column_listed;
+  logic [39:0]  vertices [$];
+  logic [63:0]  graph_key;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: %s", message);
@@ -96,6 +98,10 @@ package rwe_tb_pkg;
     return row_table[vertex];
   endfunction
 
+  function automatic bit is_column(input logic [39:0] index);
+    return !column_listed || column_table.exists(index);
+  endfunction
+
   function automatic logic [127:0] column_entry(input logic [39:0] index);
     logic [63:0] first;
     logic [63:0] second;
@@ -104,6 +110,8 @@ package rwe_tb_pkg;
     logic [23:0] threshold;
     logic [23:0] weight;
     int unsigned count;
+    if (column_listed)
+      return column_table.exists(index) ? column_table[index] : 128'b0;
     count = vertices.size();
     if (count == 0)
       return 128'b0;
@@ -124,8 +132,16 @@ package rwe_tb_pkg;
 
   function automatic void clear_graph(input logic [63:0] key);
     row_table.delete();
+    column_table.delete();
+    column_listed = 1'b0;
     vertices.delete();
     graph_key = key;
+  endfunction
+
+  // a listed graph takes its column entries from column_table instead of the key
+  function automatic void add_column(input logic [39:0] index, input logic [127:0] entry);
+    column_listed = 1'b1;
+    column_table[index] = entry;
   endfunction
 
   function automatic void add_vertex(input logic [39:0] vertex, input logic [39:0] offset,
