@@ -37,7 +37,7 @@ File                  Width  Contents
 ``graph_rows.hex``    64     row entries, indexed by vertex (32 vertices)
 ``graph_columns.hex`` 128    column entries, indexed by entry (79 entries)
 ``queries.hex``       64     queries in order (28)
-``expected.hex``      64     records of every walk, in query order and step order (93)
+``expected.hex``      64     records of every walk, in query order and step order (86)
 ``settings.hex``      64     row entries, column entries, queries, records, seed, retry limit
 ===================== ====== ============================================================
 
@@ -71,14 +71,14 @@ draw passes below 3.09 for wide bins and below 4.0 for one bin a neighbor.
 ==================================== ============ ======================= =========
 Draw                                 Degree       Bins                    Deviate
 ==================================== ============ ======================= =========
-specified, seed 1                    3,000,000    1,000                   -2.93
-specified, seed 0x5DEECE66D2B7E151   3,000,000    1,000                   0.24
-specified, seed 1                    3,000,000    one a neighbor          0.85
-specified, seed 1                    9,000,000    one a neighbor          0.03
-specified, seed 0x5DEECE66D2B7E151   3,000,000    one a neighbor          -0.54
-specified, seed 0x5DEECE66D2B7E151   9,000,000    one a neighbor          -0.35
-``(u24 x d) >> 24``, seed 1          3,000,000    one a neighbor          6.00
-``(u24 x d) >> 24``, seed 1          9,000,000    one a neighbor          15.79
+specified, seed 1                    3,000,000    1,000                   -3.07
+specified, seed 0x5DEECE66D2B7E151   3,000,000    1,000                   -1.50
+specified, seed 1                    3,000,000    one a neighbor          0.60
+specified, seed 1                    9,000,000    one a neighbor          0.01
+specified, seed 0x5DEECE66D2B7E151   3,000,000    one a neighbor          -1.19
+specified, seed 0x5DEECE66D2B7E151   9,000,000    one a neighbor          -2.24
+``(u24 x d) >> 24``, seed 1          3,000,000    one a neighbor          5.80
+``(u24 x d) >> 24``, seed 1          9,000,000    one a neighbor          17.10
 first hash round only                3,000,000    1,000                   1119.72
 ==================================== ============ ======================= =========
 
@@ -89,15 +89,20 @@ a neighbor finds it.
 Rejection draws
 ^^^^^^^^^^^^^^^
 
-Rejection sampling needs the draws of one step to be independent. They are
-not. Over 524,288 random offsets, tags and remaining counts at seed 1, the
-index draws of attempts 0 and 1 correlate by -0.27, and those of attempts 0
-and 2 by -0.75. The attempt sits in key bits [63:56], and four rounds of add,
-rotate and xor do not mix it into the low 40 bits. With two neighbors of
-weight 1 and 1/4 and a retry limit of 12, the low-weight neighbor is taken in
-15.6% of 524,288 steps instead of 20.0%, a deviate of -79. Independent draws from a software
-generator give 19.99% in the same test. The test of the specified hash is
-kept as an expected failure until the hash is changed.
+Rejection sampling needs the draws of one step to be independent. With the
+attempt in key bits [63:56] alone, they were not. Over 524,288 random
+offsets, tags and remaining counts at seed 1, the index draws of attempts 0
+and 1 correlated by -0.27, and those of attempts 0 and 2 by -0.75. With two
+neighbors of weight 1 and 1/4 and a retry limit of 12, the low-weight
+neighbor was taken in 15.6% of the steps instead of 20.0% (a deviate of
+-79). The key now repeats the attempt in every byte. The same test then
+gives correlations of -0.004 and 0.003 and a share of 20.01% (a deviate of
+0.1), and it passes. Independent draws from a software generator give
+19.99%.
+
+Note that the wide-bin statistic at seed 1 (-3.07) lies close to the bound
+of 3.09 on the uniform side, which means the histogram over these ordered
+inputs is more even than random draws would make it.
 
 Read protocol model
 -------------------
