@@ -47,9 +47,9 @@ port_budget $core 450 s_query_* m_path_*
 port_budget $core 500 ft_*
 port_budget $core 500 rst_n scan_en test_mode scan_in* scan_out*
 
-# rst_n is asynchronous. It enters a two-stage synchronizer that acts on both edges,
-# and it gates the core's ready and valid outputs so that they fall as soon as the
-# reset is asserted. One core cycle bounds both paths.
+# rst_n is asynchronous and reaches only the first stage of its two-stage
+# synchronizer. The synchronized reset drives the core and gates its handshakes
+# as ordinary timed paths, so one core cycle bounds the pin's own path.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
@@ -59,9 +59,8 @@ set control [at_mean_arrival axil_clk]
 port_budget $control 1100 s_axil_*
 port_budget $control 500 axil_rst_n
 
-# axil_rst_n is asynchronous. It enters its own two-stage synchronizer and gates the
-# AXI4-Lite ready and valid outputs, as rst_n does in the core. One control cycle
-# bounds both paths.
+# axil_rst_n is asynchronous and reaches only the first stage of its own
+# synchronizer, as rst_n does in the core. One control cycle bounds that path.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports axil_rst_n]
 # an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports axil_rst_n]

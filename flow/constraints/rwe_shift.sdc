@@ -46,8 +46,8 @@ set core [at_mean_arrival clk]
 port_budget $core 4000 mem_* s_query_* m_path_* ft_*
 port_budget $core 4000 rst_n scan_en test_mode scan_in* scan_out*
 
-# rst_n is asynchronous. It enters a two-stage synchronizer and gates the core's
-# ready and valid outputs. One shift cycle bounds both paths.
+# rst_n is asynchronous and reaches only the first stage of its synchronizer,
+# whose output test_mode holds inactive here. One shift cycle bounds the path.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 # an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
