@@ -145,7 +145,8 @@ in ``runs/``.
      - high
      - The interface requires each memory port to accept up to ``TAGS``
        outstanding reads even while all responses are stalled.
-     - Protocol model; ``test=stall`` with memory of exactly 128 entries
+     - Protocol model; ``test=stall`` and ``test=tags`` with memory ports
+       of exactly 128 entries
    * - S3
      - During a row-stage stall a fill for 0x109 uses the cache port while
        the lookup of 0x105 waits for its compare. The SRAM output changes to
@@ -155,7 +156,7 @@ in ``runs/``.
        stalled, and no fill is written while R2 stalls. The project's SRAM
        models return wrong data in any cycle that is not a clean read.
      - ``test=cache`` (row port stalls with pending fills on shared
-       indices)
+       indices, exact compare, and hits required on every lane)
    * - S4
      - Walks that reuse a 12-bit query tag reuse the same random draws, so
        walks from different start vertices with equal tags pick the same
