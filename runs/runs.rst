@@ -11,6 +11,8 @@ Run    Commit   Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  DRC    
 fn2    9b5613a  bench        n/a        n/a       n/a          n/a       n/a       n/a          signoff lock, design, bench pass; 4,000 steps per 1,000 cycles
 mut2   9b5613a  mutants      n/a        n/a       n/a          n/a       n/a       n/a          coverage and mutants pass, 4 survivors
 i1     9b5613a  placement    -0.000     -0.000    +0.011 ideal not run   not run   12,021       78,036 cells at synthesis, 81,453 placed
+tb2    42ed034  bench        n/a        n/a       n/a          n/a       n/a       n/a          12 runs pass; mutants 30 of 30 and 20 of 20 (tb2m)
+i2     108aaac  placement    -0.000     -0.000    +0.011 ideal not run   not run   12,021       same figures as i1; stopped before writing, see i2-place.rst
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
-Records: ``i1-place.rst``.
+Records: ``i1-place.rst``, ``i2-place.rst``.

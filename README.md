@@ -50,9 +50,35 @@ Debian's `rumur`.
 
     make ci
 
-It runs `signoff run signoff/rwe.toml --only lock,design,bench`, the flow
+It runs `signoff run signoff/rwe.toml --only lock,design,bench,mutants,coverage`, the flow
 through global placement with its checks, `signoff run --early` on the
 placed database, and the floorplan and scan check. `.ci/run` installs what
 it uses and runs the same command.
 
+It takes about 45 minutes on 8 threads, most of it in timing-driven
+global placement and the constraint checks of both modes.
+
 `rwe` is the only level, so no flat timing across a hierarchy is needed.
+
+## Closed and open
+
+Closed at placement: the specification, interface and design review; the
+reference model and the two Murphi models (`make model`, outside CI); the
+full-size RTL; the bench (12 runs, exact compare, throughput figures);
+mutants and coverage; both modes' constraints; the flow through placement
+with placed WNS at 0 ps at SS, and its floorplan, scan and constraint
+checks.
+
+Open:
+
+- Cell count. Synthesis gives 78,036 cells and placement 81,453, against
+  the specification's estimate of about 50,000 placed cells. `TAGS` stays at
+  128 because 64 tags cannot sustain the throughput goal at a latency of 100
+  cycles (`runs/i1-place.rst`).
+- Clock tree, routing, GDS, hand-off views and a full `signoff` run. The
+  scripts for these stages (`flow/scripts/cts.tcl`, `route.tcl`,
+  `finish.tcl`, `views.tcl`, and `flow/backend.mk`) are being written and
+  are not yet part of `make`; no figure in this README comes from them.
+- Core skew, static IR drop and the clock-trunk rule figure, which need the
+  clock tree and the routed grid.
+
