@@ -387,7 +387,8 @@ def chains(check, layout, settings):
         check.expect(spread <= 0.10 and min(lengths) > 0, "scan balance",
                      f"chains of {min(lengths)} to {max(lengths)} flops, {100 * spread:.1f}% apart")
     missing = flops - visited
-    check.expect(not missing, "scan coverage", f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")
+    check.expect(not missing, "scan coverage", f"{len(missing)} scan flops on no chain"
+                 + (f", e.g. {sorted(missing)[:3]}" if missing else ""))
     check.expect(not (synchronizers & flops), "scan coverage", "reset synchronizer flops are plain flops")
     plain = {inst["name"] for inst in instances if inst["master"].startswith("DFF")} - synchronizers
     check.expect(not plain, "scan coverage", f"{len(plain)} flops other than the reset synchronizers are not scan flops"

@@ -1,4 +1,3 @@
-# layout facts for the floorplan and scan check, as JSON
 source [file join [file dirname [info script]] load.tcl]
 
 set stage $::env(DUMP_STAGE)
