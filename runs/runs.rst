@@ -13,6 +13,7 @@ mut2   9b5613a  mutants      n/a        n/a       n/a          n/a       n/a    
 i1     9b5613a  placement    -0.000     -0.000    +0.011 ideal not run   not run   12,021       78,036 cells at synthesis, 81,453 placed
 tb2    42ed034  bench        n/a        n/a       n/a          n/a       n/a       n/a          12 runs pass; mutants 30 of 30 and 20 of 20 (tb2m)
 i2     108aaac  placement    -0.000     -0.000    +0.011 ideal not run   not run   12,021       same figures as i1; stopped before writing, see i2-place.rst
+c1     1c44e3f  placement    -0.000     -0.000    +0.011 ideal not run   not run   12,021       CI parts from a separate checkout; checks pass from c740e8c
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
-Records: ``i1-place.rst``, ``i2-place.rst``.
+Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``.
