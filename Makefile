@@ -122,6 +122,9 @@ ci-flow: place checks
 clean:
 	rm -rf $(B)
 
+# clock tree, routing, finish, views and their checks
+include flow/backend.mk
+
 # continuous integration
 SIGNOFF := signoff run signoff/rwe.toml
 .PHONY: ci ci-function ci-early model

@@ -46,9 +46,13 @@ proc clock_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]
 }
 
-proc clock_nets {port} {
+proc clock_nets {port {through_gates 1}} {
+  return [clock_nets_from [[[ord::get_db_block] findBTerm $port] getNet] $through_gates]
+}
+
+proc clock_nets_from {start through_gates} {
   set found {}
-  set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set frontier [list $start]
   while {[llength $frontier]} {
     set net [lindex $frontier end]
     set frontier [lrange $frontier 0 end-1]
@@ -61,7 +65,8 @@ proc clock_nets {port} {
         continue
       }
       set inst [$iterm getInst]
-      if {[clock_tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      if {[clock_tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK} && ($through_gates || !$gate)} {
         lappend frontier [[$inst getFirstOutput] getNet]
       } else {
         lappend sinks $iterm
@@ -155,4 +160,16 @@ proc report_corners {file label} {
       [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
   }
   close $out
+}
+
+# hold repair for both modes
+# Functional mode holds scan_en at 0, which leaves the path from each scan
+# flop to the next untimed, so scan_en is freed for the repair and the shift
+# paths get their hold buffers too. Its own setup paths belong to shift mode,
+# whose period is 10 ns, and are kept out of the repair.
+proc repair_hold {margin} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
 }

@@ -11,6 +11,19 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cells_before [llength [$block getInsts]]
 
+# scan enable and ties
+# Case analysis holds scan_en in both modes, so placement leaves its thousands
+# of loads on one unbuffered net, and one tie cell can drive a thousand macro
+# pins across the core. Both are buffered or split here, because the router
+# cannot take such nets.
+unset_case_analysis [get_ports scan_en]
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 1 $tie
+}
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # macro clock pins
 # The tree builder gives macros a tree of their own, clocked far ahead of the
 # registers, so their clock pins leave the net now and join the register tree
@@ -31,12 +44,12 @@ foreach inst [$block getInsts] {
 puts "macro clock pins off the tree: [llength $macro_pins]"
 
 # clock trees
+# The builder's own sink clusters gave less skew at SS on this block than fixed
+# ones (89 against 114 ps for 12 sinks within 25 um).
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
@@ -44,24 +57,35 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # registers' mean late arrival at the slow corner
-proc register_mean {port} {
-  set corner [lindex $::corners 0]
-  set total 0.0
-  set count 0
+proc register_pins {port} {
   set sinks {}
   dict for {net loads} [clock_nets $port] {
     foreach iterm $loads {
-      dict set sinks $iterm 1
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict set sinks $iterm 1
+      }
     }
   }
+  set pins {}
   foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[dict exists $sinks $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
-      set total [expr {$total + [lindex [clock_arrival $pin $corner] 0]}]
-      incr count
+    if {[dict exists $sinks [sta::sta_to_db_pin $pin]]} {
+      lappend pins $pin
     }
   }
-  return [expr {$total / $count}]
+  return $pins
+}
+
+proc mean_latency {pins} {
+  set corner [lindex $::corners 0]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [lindex [clock_arrival $pin $corner] 0]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc register_mean {port} {
+  return [mean_latency [register_pins $port]]
 }
 
 proc late_arrival {iterm} {
@@ -74,24 +98,201 @@ proc retime {} {
   sta::worst_slack_cmd max
 }
 
-# macros on the register tree
-# Each macro gets a buffer of its own beside its clock pins, fed from the trunk
-# net whose arrival brings the macro nearest the target lead, so a trunk net
-# keeps only buffers as loads. A first guess of the buffer's delay picks every
-# source, and one timing update per round corrects the macros that miss.
-set register_mean [register_mean clk]
-set lead $::env(CTS_MACRO_LEAD_PS)
-set target [expr {$register_mean - 0.75 * $lead}]
-set closest {}
-set trunk {}
-dict for {net loads} [clock_nets clk] {
+# branch sources
+# A branch can hang on any ungated clk net that drives only buffers and clock
+# gates, so no net gains a sink above the last buffer level.
+set sources {}
+dict for {net loads} [clock_nets clk 0] {
   set driver [$net getFirstOutput]
-  if {![llength $loads] && $driver ne "NULL"} {
-    lappend trunk [list $net [late_arrival $driver] [[$driver getInst] getLocation]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set gates_only 1
+  foreach iterm $loads {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gates_only 0
+    }
+  }
+  if {$gates_only} {
+    lappend sources [list $net [[$driver getInst] getLocation]]
   }
 }
-puts [format "register mean %.1f ps, macro target %.1f ps, %d trunk nets" $register_mean $target [llength $trunk]]
 
+proc source_arrivals {} {
+  set ::arrivals {}
+  foreach candidate $::sources {
+    set net [lindex $candidate 0]
+    dict set ::arrivals $net [late_arrival [$net getFirstOutput]]
+  }
+}
+
+proc source_arrival {net} {
+  if {[dict exists $::arrivals $net]} {
+    return [dict get $::arrivals $net]
+  }
+  return [late_arrival [$net getFirstOutput]]
+}
+
+proc pick_source {branch reach} {
+  lassign [[dict get $branch input] getAvgXY] - x y
+  set target [expr {$::register_mean + [dict get $branch goal] - [dict get $branch delay]}]
+  set best ""
+  foreach candidate $::sources {
+    lassign $candidate source location
+    set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($::dbu)}]
+    if {$source in [dict get $branch tried] || $distance > $reach} {
+      continue
+    }
+    set cost [expr {abs([dict get $::arrivals $source] - $target) + 0.2 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $source]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Each round moves every branch outside its window to the source whose arrival
+# brings its registers nearest the goal, from the delay seen behind its last
+# source, and then updates the timing once. A move also loads the other
+# branches, so a branch that came out worse than before goes back to its best
+# source and stays there.
+proc hang_branches {label branches pending} {
+  set best {}
+  set frozen {}
+  set back {}
+  for {set round 0} {$round <= $::env(CTS_BRANCH_ROUNDS)} {incr round} {
+    if {$round > 0} {
+      foreach name $back {
+        set input [dict get $branches $name input]
+        $input disconnect
+        $input connect [lindex [dict get $best $name] 0]
+      }
+      foreach name $pending {
+        if {$name in $frozen} {
+          continue
+        }
+        set branch [dict get $branches $name]
+        set source ""
+        for {set reach $::env(CTS_BRANCH_REACH_UM)} {$source eq "" && $reach < 1000} {set reach [expr {2 * $reach}]} {
+          set source [pick_source $branch $reach]
+        }
+        if {$source eq ""} {
+          continue
+        }
+        set input [dict get $branch input]
+        $input disconnect
+        $input connect $source
+        dict set branches $name tried [linsert [dict get $branch tried] end $source]
+      }
+      retime
+    }
+    set ::register_mean [register_mean clk]
+    source_arrivals
+    set pending {}
+    set back {}
+    set total 0.0
+    dict for {name branch} $branches {
+      set net [[dict get $branch input] getNet]
+      if {$net eq "NULL"} {
+        lappend pending $name
+        continue
+      }
+      set offset [expr {[mean_latency [dict get $branch pins]] - $::register_mean}]
+      set miss [expr {max($offset - [dict get $branch high], [dict get $branch low] - $offset, 0.0)}]
+      set total [expr {$total + $miss}]
+      if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 1] || $net eq [lindex [dict get $best $name] 0]} {
+        dict set best $name [list $net $miss]
+      } elseif {$miss > [lindex [dict get $best $name] 1] + 1.0} {
+        lappend back $name
+        lappend frozen $name
+        continue
+      }
+      dict set branches $name delay [expr {$offset + $::register_mean - [source_arrival $net]}]
+      if {$miss > 0 && $name ni $frozen} {
+        lappend pending $name
+      }
+    }
+    puts [format "%s round %d: %d of %d outside their window, %.1f ps in all" \
+      $label $round [llength $pending] [dict size $branches] $total]
+    if {![llength $pending] && ![llength $back]} {
+      break
+    }
+  }
+  if {[llength $back]} {
+    foreach name $back {
+      set input [dict get $branches $name input]
+      $input disconnect
+      $input connect [lindex [dict get $best $name] 0]
+    }
+    retime
+  }
+  set ::register_mean [register_mean clk]
+  return $branches
+}
+
+# gated branches
+# The tree builder balances the registers behind clock gates against the
+# others only coarsely, so a gate whose registers miss the register mean gets
+# its clock from another source.
+set window $::env(CTS_GATE_WINDOW_PS)
+set by_pin {}
+foreach pin [register_pins clk] {
+  dict set by_pin [sta::sta_to_db_pin $pin] $pin
+}
+set ungated [clock_nets clk 0]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  dict for {net loads} [clock_nets_from [[$inst findITerm GCLK] getNet] 1] {
+    foreach iterm $loads {
+      if {[dict exists $by_pin $iterm]} {
+        lappend pins [dict get $by_pin $iterm]
+      }
+    }
+  }
+  if {[llength $pins] && [dict exists $ungated [[$inst findITerm CLK] getNet]]} {
+    dict set gates [$inst getName] [dict create input [$inst findITerm CLK] pins $pins \
+      goal 0.0 low [expr {-$window}] high $window delay 0.0 tried [list [[$inst findITerm CLK] getNet]]]
+  }
+}
+set register_mean [register_mean clk]
+source_arrivals
+set gates [hang_branches "gated branches" $gates {}]
+
+# delay buffers that the tree builder put in front of a gate that has moved
+# are left without loads
+set removed 0
+while {1} {
+  set idle {}
+  foreach candidate $sources {
+    set net [lindex $candidate 0]
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      lappend idle $net
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach net $idle {
+    set buffer [[$net getFirstOutput] getInst]
+    set sources [lsearch -all -inline -not -index 0 $sources $net]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+if {$removed} {
+  puts "idle clock buffers removed: $removed"
+  retime
+}
+
+# macros on the register tree
+# Each macro gets a buffer of its own beside its clock pins, fed from a branch
+# source, and is clocked ahead of the register mean by up to the lead.
+set lead $::env(CTS_MACRO_LEAD_PS)
 set by_macro {}
 foreach iterm $macro_pins {
   dict lappend by_macro [$iterm getInst] $iterm
@@ -113,93 +314,47 @@ dict for {macro pins} $by_macro {
   foreach iterm $pins {
     $iterm connect $net
   }
-  set ranked {}
-  foreach candidate $trunk {
-    lassign $candidate source arrival location
-    set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
-    lappend ranked [list $source $arrival $distance]
-  }
-  lappend macros [list $macro [lindex $pins 0] [$buffer findITerm A] $ranked 30.0]
+  set pin [lindex $pins 0]
+  dict set macros [$macro getName] [dict create input [$buffer findITerm A] \
+    pins [list [get_pins [$macro getName]/[[$pin getMTerm] getName]]] \
+    goal [expr {-0.75 * $lead}] low [expr {-$lead}] high 0.0 delay 40.0 tried {}]
   incr index
 }
+set macros [hang_branches "macro clocks" $macros [dict keys $macros]]
 
-proc pick_source {ranked delay tried {reach ""}} {
-  if {$reach eq ""} {
-    set reach $::env(CTS_MACRO_REACH_UM)
-  }
-  set best ""
-  foreach candidate $ranked {
-    lassign $candidate source arrival distance
-    if {$source in $tried || $distance > $reach} {
+# A macro still outside the lead gets a weaker buffer when it is early and a
+# stronger one when it is late, which moves it alone.
+set sizes $::env(CTS_MACRO_BUFFERS)
+for {set step 0} {$step < 3} {incr step} {
+  set resized 0
+  dict for {name macro} $macros {
+    set offset [expr {[mean_latency [dict get $macro pins]] - $register_mean}]
+    set buffer [[dict get $macro input] getInst]
+    set size [lsearch $sizes [[$buffer getMaster] getName]]
+    if {$offset < -$lead && $size > 0} {
+      incr size -1
+    } elseif {$offset > 0 && $size < [llength $sizes] - 1} {
+      incr size
+    } else {
       continue
     }
-    set cost [expr {abs($arrival + $delay - $::target) + 0.2 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $source $arrival]
-    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+    incr resized
   }
-  return [lrange $best 1 2]
-}
-
-set pending {}
-foreach item $macros {
-  lappend pending [list {*}$item {}]
-}
-for {set round 0} {$round < 6 && [llength $pending]} {incr round} {
-  set placed {}
-  foreach item $pending {
-    lassign $item macro pin input ranked delay tried
-    lassign [pick_source $ranked $delay $tried] source arrival
-    if {$source eq "" && ![llength $tried]} {
-      lassign [pick_source $ranked $delay $tried 1e9] source arrival
-    }
-    if {$source eq ""} {
-      continue
-    }
-    $input disconnect
-    $input connect $source
-    lappend placed [list $macro $pin $input $ranked $delay [linsert $tried end $source] $arrival]
+  if {!$resized} {
+    break
   }
   retime
   set register_mean [register_mean clk]
-  set pending {}
-  foreach item $placed {
-    lassign $item macro pin input ranked delay tried arrival
-    set latency [late_arrival $pin]
-    set offset [expr {$latency - $register_mean}]
-    set miss [expr {max($offset, -$lead - $offset, 0.0)}]
-    if {![dict exists $closest $macro] || $miss < [lindex [dict get $closest $macro] 1]} {
-      dict set closest $macro [list [$input getNet] $miss]
-    }
-    if {$miss > 0} {
-      lappend pending [list $macro $pin $input $ranked [expr {$latency - $arrival}] $tried]
-    }
-  }
-  puts "macro clock round $round: [llength $pending] of [llength $macros] macros outside the lead"
+  puts "macro clock buffers resized: $resized"
 }
 
-# macros that never fell inside keep their nearest source
-set changed 0
-foreach item $macros {
-  lassign $item macro pin input
-  set source [lindex [dict get $closest $macro] 0]
-  if {[$input getNet] ne $source} {
-    $input disconnect
-    $input connect $source
-    set changed 1
+set report [open $build/reports/cts_branches.txt w]
+foreach {kind branches} [list gate $gates macro $macros] {
+  dict for {name branch} $branches {
+    puts $report [format "%-6s %-48s %-36s %+6.1f ps" $kind $name [[[dict get $branch input] getNet] getName] \
+      [expr {[mean_latency [dict get $branch pins]] - $register_mean}]]
   }
-}
-if {$changed} {
-  retime
-}
-set register_mean [register_mean clk]
-
-set report [open $build/reports/cts_macros.txt w]
-foreach item $macros {
-  lassign $item macro pin input
-  set latency [late_arrival $pin]
-  puts $report [format "%-40s %-28s %7.1f ps %+6.1f ps" [$macro getName] [[$input getNet] getName] \
-    $latency [expr {$latency - $register_mean}]]
 }
 close $report
 
@@ -245,7 +400,7 @@ report_corners $summary "tree built"
 # repair at both corners
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100
 report_corners $summary "setup repaired"
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
+repair_hold $::env(CTS_HOLD_MARGIN_PS)
 report_corners $summary "hold repaired"
 
 set_padding

@@ -30,10 +30,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # router sees them as full.
   set congestion $build/reports/groute_congestion.rpt
   set failed [catch {
-    tee -file $build/reports/groute_log.txt {
-      global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
-        -congestion_report_file $congestion -verbose
-    }
+    tee -file $build/reports/groute_log.txt [list global_route \
+      -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion -verbose]
   } message]
   set in [open $build/reports/groute_log.txt]
   set usage [regexp -all -inline -line {^Total.*$} [read $in]]
@@ -55,7 +53,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
+  repair_hold $::env(CTS_HOLD_MARGIN_PS)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion

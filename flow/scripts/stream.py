@@ -48,6 +48,14 @@ view = pya.LayoutView()
 view.load_layout(out, False)
 view.load_layer_props(layers)
 view.max_hier()
+# signal layers M3 to M7 only, since the rails and the cells' own layers would
+# cover the picture
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current().dup()
+    properties.visible = properties.source_layer in (30, 40, 50, 60, 70) and properties.source_datatype == 0
+    view.set_layer_properties(layer, properties)
+    layer.next()
 view.zoom_fit()
 view.save_image(picture, 1024, 512)
 print(f"wrote {picture}")
