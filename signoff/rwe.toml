@@ -3,10 +3,13 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+build = "build/rwe"
+
 [files]
-synth = "build/rwe/1_synth.v"
-odb = "build/rwe/final.odb"
-gds = "build/rwe/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -35,6 +38,23 @@ stage = "layout"
 reason = "scan chains are stitched after placement, so the synthesized netlist has the ports but no chains"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins a chain's clk flops to its axil_clk flops"
+
+[[allow]]
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY and SLVERR, whose low bit is 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset reaches only its own two-stage synchronizer, which releases it on its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the synchronized resets inactive while the chains shift"
