@@ -15,6 +15,7 @@ options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(in_def, options)
 top_index = layout.cell(top).cell_index()
+allowed = re.compile(allow_empty)
 
 # cells from the LEF give way to the kit's layouts; vias stay as the DEF made them
 for cell in layout.each_cell():
@@ -28,7 +29,6 @@ result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
 errors = 0
-allowed = re.compile(allow_empty)
 for cell in result.each_cell():
     if cell.name != top and cell.is_empty():
         if allowed.fullmatch(cell.name):
@@ -44,16 +44,16 @@ if errors:
 result.write(out)
 print(f"wrote {out}")
 
+# signal layers M3, M4, M6 and M7, since the rails and the M5 straps would
+# cover the rest
 view = pya.LayoutView()
 view.load_layout(out, False)
 view.load_layer_props(layers)
 view.max_hier()
-# signal layers M3 to M7 only, since the rails and the cells' own layers would
-# cover the picture
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()
-    properties.visible = properties.source_layer in (30, 40, 50, 60, 70) and properties.source_datatype == 0
+    properties.visible = properties.source_layer in (30, 40, 60, 70) and properties.source_datatype == 0
     view.set_layer_properties(layer, properties)
     layer.next()
 view.zoom_fit()
