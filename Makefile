@@ -125,6 +125,9 @@ clean:
 # clock tree, routing, finish, views and their checks
 include flow/backend.mk
 
+# own simulation checks
+include flow/checks.mk
+
 # continuous integration
 SIGNOFF := signoff run signoff/rwe.toml
 .PHONY: ci ci-function ci-early model
