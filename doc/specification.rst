@@ -440,3 +440,7 @@ via landings between M5 and M8, placed off the reserved tracks. Macro supply
 pins (M4) join the M5 straps. The static drop must stay within 2% per rail,
 with an estimated 2.5 mW for each ``fakeram_256x64`` and 1.5 mW for each
 other macro.
+
+The supply is fed from the chip's grid over the block's M9 pins, which
+cover every M9 strap over its full length. The static drop is analysed with
+each rail fed there, at the power of the workload run on the final netlist.

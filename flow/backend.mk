@@ -90,9 +90,9 @@ backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS
 	@echo "every check failed on its faulty input"
 
 # sign-off
-# Every own check runs, whatever the others give, and then the command runs in
-# full. A miss of either kind must stand in signoff/pending, an own check's
-# under its target's name.
+# The own checks run beside the command, each whatever the others give. A
+# miss of either kind must stand in signoff/pending, an own check's under its
+# target's name.
 OWN_CHECKS := checks backend-checks backend-checks-bad sim-checks sim-checks-bad
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 
@@ -104,10 +104,12 @@ own-checks: views
 	  if $(MAKE) --no-print-directory $$target >$(B)/logs/own_$$target.log 2>&1; \
 	  then echo "$$target pass"; else echo "$$target fail"; fi | tee -a $(B)/reports/own_checks.txt; done
 
-signoff: own-checks
-	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT)
-	@missed=$$(awk '$$2 == "fail" {print $$1}' $(B)/reports/own_checks.txt); \
-	for target in $$missed; do \
-	  if ! grep -q "^$$target[[:space:]]" signoff/pending 2>/dev/null; then \
-	    echo "own check $$target failed and is not in signoff/pending"; exit 1; fi; \
-	  echo "own check $$target failed, listed in signoff/pending"; done
+signoff: $(B)/final.odb
+	@$(MAKE) --no-print-directory own-checks >$(B)/logs/own_checks.log 2>&1 & own=$$!; \
+	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$own; cat $(B)/reports/own_checks.txt; \
+	for target in $$(awk '$$2 == "fail" {print $$1}' $(B)/reports/own_checks.txt); do \
+	  if grep -q "^$$target[[:space:]]" signoff/pending 2>/dev/null; \
+	  then echo "own check $$target failed, listed in signoff/pending"; \
+	  else echo "own check $$target failed and is not in signoff/pending"; status=1; fi; done; \
+	exit $$status
