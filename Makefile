@@ -137,7 +137,7 @@ ci-function:
 ci-early: $(B)/7_place.odb
 	$(SIGNOFF) --early $(B)/7_place.odb -j 8 --out build/signoff/ci-early
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early reset-sim
 
 # protocol and lane models, outside CI
 include model/model.mk
