@@ -36,7 +36,7 @@ $(B)/sig/route: $(B)/9_groute.odb $(BACKEND) $(SCRIPTS)/route.tcl FORCE
 	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_%)
 
 $(B)/9_route.odb: $(B)/sig/route
-	$(call run,route,env ROUTE_STEP=detail $(OPENROAD) $(SCRIPTS)/route.tcl)
+	$(call run,route,env ROUTE_STEP=detail openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/route.tcl)
 
 # fill, database, GDS and picture
 $(B)/sig/finish: $(B)/9_route.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream.py FORCE

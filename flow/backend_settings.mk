@@ -25,7 +25,9 @@ GRT_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 GRT_CONGESTION_ITERATIONS := 100
 
 # detailed route
+# It runs alone and takes most of the flow's time, so it gets 14 threads.
 DRT_END_ITERATION := 64
+DRT_THREADS := 14
 
 # fill and GDS; the kit has no layout of its SRAM and register file macros
 FINISH_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -167,9 +167,15 @@ proc report_corners {file label} {
 # flop to the next untimed, so scan_en is freed for the repair and the shift
 # paths get their hold buffers too. Its own setup paths belong to shift mode,
 # whose period is 10 ns, and are kept out of the repair.
+# The delay cells HB1xp67 to HB4xp67 are freed for this repair alone. HB4xp67
+# gives 2.6 times the delay of BUFx2 in 1.4 times its area, so the port and
+# macro inputs, which need 40 to 60 ps, take fewer cells.
 proc repair_hold {margin} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $delay_cells
 }
