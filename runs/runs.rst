@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Times are at SS in ``func`` with
 5% OCV and 30 ps setup uncertainty; hold before the clock tree is with ideal
-clocks. Area is standard-cell area without taps.
+clocks, and after it the worst at SS and FF. Area is standard-cell area without taps.
 
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 Run    Commit   Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  DRC       Area (um2)   Note
@@ -14,6 +14,13 @@ i1     9b5613a  placement    -0.000     -0.000    +0.011 ideal not run   not run
 tb2    42ed034  bench        n/a        n/a       n/a          n/a       n/a       n/a          12 runs pass; mutants 30 of 30 and 20 of 20 (tb2m)
 i2     108aaac  placement    -0.000     -0.000    +0.011 ideal not run   not run   12,021       same figures as i1; stopped before writing, see i2-place.rst
 c1     1c44e3f  placement    -0.000     -0.000    +0.011 ideal not run   not run   12,021       CI parts from a separate checkout; checks pass from c740e8c
+ft1    e98303a  netlist      n/a        n/a       n/a          n/a       n/a       n/a          signoff size, structure, crossings, equiv, gatesim, rtl pass on an earlier tree of p1's placement
+s1     a7f275b  netlist      n/a        n/a       n/a          n/a       n/a       n/a          own checks pass: scan shift (16 chains), reset, feedthrough 2 cycles, loop latency 6
+p1     61ff020  groute       +0.004     0.000     +0.005       0         n/a       13,871       first make signoff from a clean checkout; tree added 18,187 cells
+p1     e98303a  droute       n/a        n/a       n/a          0         5,524     13,871       DRC after the second of the router's passes; unfinished, no verdict
+p1g    37f1f18  netlist      n/a        n/a       n/a          n/a       n/a       n/a          signoff lock, size, design, structure, bench, coverage, crossings, equiv pass on p1 after groute
+x1     f3e2410  groute       +0.002     0.000     +0.005       0         not run   13,482       delay cells for hold: tree added 10,542 cells; not detail-routed
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
-Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``.
+Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
+(runs ft1, s1, p1, p1g and x1).
