@@ -9,8 +9,9 @@ target and the own checks, so no earlier stage was rebuilt, and ``make
 signoff SIGNOFF_FLAGS=--record`` went on into detailed routing. Every stage
 ran on 8 threads. RTL at 9b5613a.
 
-Detailed routing did not finish within the session (see below), so p1 has
-no sign-off verdict and no routed database. Run x1 repeats the clock tree
+Detailed routing came down to 22 violations but had not ended when the
+session's time ran out (see below), so p1 has no routed database and no
+sign-off verdict. Run x1 repeats the clock tree
 and global route from p1's placement with the hold repair of f3e2410.
 
 ============= ========= ======== =========
@@ -25,8 +26,8 @@ global route  1,360     3.3      99,893
 Clock tree
 ----------
 
-``clk`` is rooted at its pin. The tree builder clusters the sinks itself;
-its trunk nets are routed on M6 and M7. Macro clock pins leave the net
+``clk`` is rooted at its pin. The tree builder clusters the sinks itself,
+and the router is given M6 and M7 for the trunk nets. Macro clock pins leave the net
 before the tree is built and hang afterwards on ungated nets of the register
 tree, each macro behind a buffer of its own; clock gates whose registers
 missed the register mean by more than 15 ps were moved to another source.
@@ -45,11 +46,13 @@ missed the register mean by more than 15 ps were moved to another source.
 
 The worst setup path once the tree was built ended at a clock gate's enable
 (``u_lane3.u_column_capture.u_head_gate``), which the gate's early clock
-leaves short. Hold missed at 5,329 endpoints. Repair added 12,998 hold
-buffers (``BUFx2``), about four an endpoint: capture registers of the memory
-response ports (port budget minimum 0 ps at the register mean), the scan
-inputs of flops whose chain neighbour sits on another leaf, and the macro
-inputs, which need 50 ps of hold. The register arrivals at SS spread from
+leaves short. Hold missed at 5,329 endpoints, and repair added 12,998 hold
+buffers (``BUFx2``), about four an endpoint. Counted on run ft1's tree,
+which gave the same figures, the buffered endpoints were 1,660 scan
+inputs spread over the lanes, 825 data inputs of the row and column
+response capture registers (whose ports have a minimum input delay of 0 ps
+at the register mean), and 239 macro inputs, which need 50 ps of
+hold. The register arrivals at SS spread from
 338.2 to 407.0 ps (mean 377.7 ps, 13,979 registers). Macros came out between
 33.7 ps early and 23.5 ps late against the register mean; one
 (``u_lane0.u_row_stage.u_data``) is outside the planned window of 0 to
@@ -87,7 +90,18 @@ Pass  Minutes    Violations   Peak GB
 ===== ========== ============ ==========
 0     57         32,739       32.2
 1     67         5,524        34.8
+2     42         4,109        34.8
+3     17         278          34.8
+4     4          42           34.8
+5     1          23           34.8
+6     1          22           34.8
+7     1          22           34.8
 ===== ========== ============ ==========
+
+The ninth pass (the router's stubborn-tile repair) was still running when
+the session's time ran out, so run p1 was stopped at 22
+violations with no routed database written, and ``make signoff`` never
+reached its own checks or the sign-off command.
 
 After the first pass almost all violations were on M2 and M3 (end-of-line
 keep-out 9,060 and shorts 2,789 on M2, spacing 1,857 on M3), in the dense
@@ -97,8 +111,8 @@ the whole block took about an hour on 8 threads, at up to 34.8 GB.
 Hold cells and run x1
 ---------------------
 
-The clock tree's hold repair had strung BUFx2 cells, four an endpoint on
-average, into that band. Commit f3e2410 frees the kit's delay cells
+Fewer cells at the lanes' inputs should ease M2 there; whether they do is
+for detailed routing of x1 to show. Commit f3e2410 frees the kit's delay cells
 HB1xp67 to HB4xp67 for hold repair alone (HB4xp67 gives 2.6 times the delay
 of BUFx2 at FF in 1.4 times its area) and gives detailed routing 14
 threads. Run x1 repeated the clock tree and global route on p1's placement

@@ -17,7 +17,7 @@ c1     1c44e3f  placement    -0.000     -0.000    +0.011 ideal not run   not run
 ft1    e98303a  netlist      n/a        n/a       n/a          n/a       n/a       n/a          signoff size, structure, crossings, equiv, gatesim, rtl pass on an earlier tree of p1's placement
 s1     a7f275b  netlist      n/a        n/a       n/a          n/a       n/a       n/a          own checks pass: scan shift (16 chains), reset, feedthrough 2 cycles, loop latency 6
 p1     61ff020  groute       +0.004     0.000     +0.005       0         n/a       13,871       first make signoff from a clean checkout; tree added 18,187 cells
-p1     e98303a  droute       n/a        n/a       n/a          0         5,524     13,871       DRC after the second of the router's passes; unfinished, no verdict
+p1     e98303a  droute       n/a        n/a       n/a          0         22        13,871       router violations after 8 passes; stopped unfinished, no verdict
 p1g    37f1f18  netlist      n/a        n/a       n/a          n/a       n/a       n/a          signoff lock, size, design, structure, bench, coverage, crossings, equiv pass on p1 after groute
 x1     f3e2410  groute       +0.002     0.000     +0.005       0         not run   13,482       delay cells for hold: tree added 10,542 cells; not detail-routed
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================

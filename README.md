@@ -32,7 +32,7 @@ checkout (`runs/p1-signoff.rst`).
 | Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | no verdict: detailed routing unfinished | p1, e98303a |
 | Timing after global route, `func` | setup and hold >= 0 at 1.0 ns, SS and FF, 5% OCV | SS setup +3.7 ps, FF hold +4.9 ps (p1); SS setup +2.2 ps, FF hold +5.0 ps (x1) | p1, 61ff020; x1, f3e2410 |
 | Global route | no overflow, reserved tracks blocked | no overflow, 29.32% of resources (p1), 28.07% (x1) | p1, 61ff020; x1, f3e2410 |
-| Detailed route | no violation | 32,739 violations after the first pass, 5,524 after the second; unfinished | p1, e98303a |
+| Detailed route | no violation | 32,739 violations after the first pass, 278 after the fourth, 22 after the eighth; stopped unfinished | p1, e98303a |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 | p1g, 37f1f18 |
 | Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | p1g, 37f1f18 |
 | Loop latency | <= 7 cycles | 6 cycles (bench; `loop-latency` check) | p1g, 37f1f18; s1, a7f275b |
@@ -53,7 +53,7 @@ checkout (`runs/p1-signoff.rst`).
 ## RTL freeze
 
 The RTL is frozen at commit 9b5613a: `rtl/` and `sim/` are unchanged since,
-and the first full pass (run p1) called for no RTL change. Coverage stands
+and the runs so far (p1, p1g, ft1) called for no RTL change. Coverage stands
 at 99.3% of lines and 99.1% of branches (run mut2), and runs in CI. Any later
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
@@ -126,7 +126,9 @@ one saved database a stage; the own checks and their faulty inputs.
 Open:
 
 - Sign-off. No `make signoff` has reached its verdict, so `signoff/pending`
-  is not written yet. Run p1 reached detailed routing, which had left 5,524 violations after its second pass when the session ended.
+  is not written yet. Run p1 reached detailed routing, which came down to
+  22 violations in eight passes (about three hours on 8 threads) and was
+  stopped unfinished when the session's time ran out.
   Run x1 (commit f3e2410, hold repair with the kit's delay cells) has the
   clock tree and global route of the current commit and is the next to be
   routed (`runs/p1-signoff.rst`).
