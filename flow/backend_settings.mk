@@ -26,7 +26,10 @@ GRT_CONGESTION_ITERATIONS := 100
 
 # detailed route
 # It runs alone and takes most of the flow's time, so it gets 14 threads.
-DRT_END_ITERATION := 64
+# Run p1 stood at 22 violations from its sixth pass on, and its first
+# stubborn-tile pass took over 15 minutes: stop after ten passes and leave
+# what remains to the ECO stage or to the pending list.
+DRT_END_ITERATION := 10
 DRT_THREADS := 14
 
 # fill and GDS; the kit has no layout of its SRAM and register file macros
