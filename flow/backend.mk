@@ -107,7 +107,10 @@ own-checks: views
 signoff: $(B)/final.odb
 	@$(MAKE) --no-print-directory own-checks >$(B)/logs/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	wait $$own; cat $(B)/reports/own_checks.txt; \
+	wait $$own; \
+	if [ ! -s $(B)/reports/own_checks.txt ]; then \
+	  echo "the own checks wrote no report; see $(B)/logs/own_checks.log"; exit 1; fi; \
+	cat $(B)/reports/own_checks.txt; \
 	for target in $$(awk '$$2 == "fail" {print $$1}' $(B)/reports/own_checks.txt); do \
 	  if grep -q "^$$target[[:space:]]" signoff/pending 2>/dev/null; \
 	  then echo "own check $$target failed, listed in signoff/pending"; \

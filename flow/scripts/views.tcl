@@ -34,8 +34,11 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $views/${top}_$corner.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+# The other corners' sessions end here; a top-level return would stop
+# OpenROAD with an error.
 if {$corner ne [lindex $::env(STA_CORNERS) 0]} {
-  return
+  file delete $sdc
+  exit
 }
 write_sdc -no_timestamp $views/$top.sdc
 file delete $sdc
