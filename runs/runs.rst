@@ -20,7 +20,10 @@ p1     61ff020  groute       +0.004     0.000     +0.005       0         n/a    
 p1     e98303a  droute       n/a        n/a       n/a          0         22        13,871       router violations after 8 passes; stopped unfinished, no verdict
 p1g    37f1f18  netlist      n/a        n/a       n/a          n/a       n/a       n/a          signoff lock, size, design, structure, bench, coverage, crossings, equiv pass on p1 after groute
 x1     f3e2410  groute       +0.002     0.000     +0.005       0         not run   13,482       delay cells for hold: tree added 10,542 cells; not detail-routed
+x1     e435e38  droute       n/a        n/a       n/a          0         0         13,482       router clean after its seventh pass, 8,334 s on 14 threads, 34.7 GB
+x1     e435e38  signoff      -0.016     -0.616    -0.007       0         0         13,481       SIGNOFF FAIL: ir (3.43% VDD), slack, electrical (slew); 25 checks pass
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
-(runs ft1, s1, p1, p1g and x1).
+(runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
+detailed route and sign-off verdict).

@@ -1,0 +1,25 @@
+name,figure,value
+rwe,bench_cache_low_hit_steps_per_kcycle,3969
+rwe,bench_cache_low_hit_steps_per_kcycle_end_ns,12113
+rwe,bench_cache_low_hit_steps_per_kcycle_start_ns,4113
+rwe,bench_cache_steps_per_kcycle,3969
+rwe,bench_cache_steps_per_kcycle_end_ns,8625
+rwe,bench_cache_steps_per_kcycle_start_ns,3625
+rwe,bench_cycles,18819
+rwe,bench_loop_latency_cycles,6
+rwe,bench_steps_per_kcycle,4000
+rwe,bench_steps_per_kcycle_end_ns,12121
+rwe,bench_steps_per_kcycle_start_ns,4121
+rwe,cell_area_um2,13481.5
+rwe,core_area_um2,43944.1
+rwe,die_area_um2,44425.8
+rwe,excepted_endpoints,8
+rwe,exceptions,12
+rwe,hold_slack_ns,-0.00677
+rwe,max_delays_ns,13
+rwe,period_ns,1
+rwe,power_mw,216.653
+rwe,setup_slack_ns,-0.016085
+rwe,synth_cells,78012
+rwe,timed_endpoints,62764
+rwe,wire_length_um,896249

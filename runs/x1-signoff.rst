@@ -1,0 +1,163 @@
+Run x1: detailed route and the first full sign-off verdict
+==========================================================
+
+Run x1 continues ``runs/p1-signoff.rst``: p1's synthesis to placement
+(61ff020), and the clock tree and global route of f3e2410 (hold repair with
+the kit's delay cells). Detailed route, fill, GDS and the sign-off run
+followed at e435e38, which stops the router after ten passes. Before the
+route, the stage signatures of x1's synthesis to global route were
+recomputed at e435e38 in a scratch folder and equal those stored with the
+stages, so ``make`` reused them rather than rebuilding; x1 holds what one
+``make signoff`` from a clean checkout at e435e38 builds. RTL at 9b5613a.
+Command::
+
+  make BUILD_DIR=build/x1 signoff SIGNOFF_FLAGS="--record -D build=build/x1"
+
+Detailed route
+--------------
+
+14 threads, 8,334 s for the stage, peak 34.7 GB. No violation after the
+seventh pass, so the router ended there:
+
+===== ========== ============
+Pass  Minutes    Violations
+===== ========== ============
+0     35         29,030
+1     48         4,078
+2     32         2,774
+3     15         135
+4     2          15
+5     1          2
+6     1          2
+7     1          0
+===== ========== ============
+
+Against p1 (``runs/p1-signoff.rst``), which had 32,739 violations after its
+first pass and stood at 22 from the sixth on, x1 carries 7,591 fewer cells
+(5,356 hold cells against 12,998), and its passes ended clean.
+``check_antennas``: 0 violations (the kit has no antenna rules). Wire:
+896,246 um, of which M2 145,265, M3 326,880, M4 194,396, M5 122,883, M6
+96,096 and M7 10,726 um. The finish stage (583,962 filler cells, DEF, GDS and picture) took 46 s.
+
+.. image:: ../doc/route.png
+   :alt: routed layout of run x1, layers M3, M4, M6 and M7
+
+Sign-off verdict
+----------------
+
+``signoff run signoff/rwe.toml`` in full, both modes, corners SS, TT and
+FF, 5,553 s with 8 jobs (the SDC audits of ``sdc``, ``clocks``,
+``constrained`` and ``exceptions`` took 4,900 s of it). The tool's last
+lines::
+
+  FAIL  ir           0 of 2 items passed, 1426 s
+          fail drop/VDD: 3.4309 % (at most 2), 24 mV at place11294 (27.918, 115.83)
+          fail drop/VSS: 2.188 % (at most 2), 15.3 mV at u_lane3.u_walker_state.u_macro (278.068, 33.84)
+  FAIL  slack        29 of 36 items passed, 941 s
+          fail setup/func/SS: -0.016085 ns (at least 0), u_lane3.u_row_capture.head_tag[1]/QN to u_lane3.u_row_tags.free[29]/D; 98 of 30068 endpoints miss, by 0.6161 ns in all
+          fail hold/func/FF: -0.005187 ns (at least 0), u_lane1.u_row_capture.head_data[15]/QN to u_lane1.u_row_response.entry[15]/D; 77 of 30066 endpoints miss, by 0.1484 ns in all
+  FAIL  electrical   7 of 13 items passed, 939 s
+          fail slew/func/SS: 36 pins over; worst _130213_/A1 0.6185 ns (at most 0.32), _128483_/A1 0.5946 ns (at most 0.32)
+  SIGNOFF FAIL rwe (not signed off): 25 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, design, bench, coverage, mutants, gatesim (24 of 24), size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power
+(216.65 mW), drc, lvs, corners, parasitics, clocks, sdc, constrained,
+exceptions, goals. ``record`` wrote the 24 figures to ``runs/signoff.csv``
+(run with ``--record``). Every miss stands in ``signoff/pending`` with its
+figure.
+
+The slack items in full (the shift mode's hold items give the same
+paths as the functional mode's, since both time the same netlist at the
+same corners):
+
+======= ====== =========== ============ =======================================================
+Mode    Corner Setup (ps)  Hold (ps)    Worst hold path
+======= ====== =========== ============ =======================================================
+func    SS     -16.1       -6.8         scan_in[2] to u_lane1.u_row_stage.lookup_walker[2]/SI
+func    TT     +162.7      -3.2         the same
+func    FF     +224.3      -5.2         u_lane1.u_row_capture.head_data[15] to ...row_response.entry[15]
+shift   SS     +4,830.3    -6.8         as func
+shift   TT     +4,870.7    -3.2         as func
+shift   FF     +4,895.1    -5.2         as func
+======= ====== =========== ============ =======================================================
+
+Worst paths
+-----------
+
+Setup at SS, ``func`` (excerpt of the tool's ``setup.rpt``)::
+
+  Startpoint: u_lane3.u_row_capture.head_tag[1] (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: u_lane3.u_row_tags.free[29] (rising edge-triggered flip-flop clocked by clk)
+     0.3084 ^ u_lane3.u_row_capture.u_head_gate.u_cell/GCLK (ICGx2_ASAP7_75t_L)
+     0.3722 ^ u_lane3.u_row_capture.head_tag[1]/CLK (SDFHx1_ASAP7_75t_L)
+     0.4763 v u_lane3.u_row_capture.head_tag[1]/QN (SDFHx1_ASAP7_75t_L)
+     0.6785 ^ _080065_/Y (NAND2x1_ASAP7_75t_L)        fanout 17
+     ...    12 more stages
+     1.2988 ^ u_lane3.u_row_tags.free[29]/D           data arrival time
+     1.3156 ^ u_lane3.u_row_tags.free[29]/CLK (capture, through clkbuf_leaf_472_clk_regs)
+    -0.0300   clock uncertainty    +0.0227 reconvergence pessimism    -0.0255 setup
+    -0.0161   slack (VIOLATED)
+
+Hold at FF, ``func``::
+
+  Startpoint: u_lane1.u_row_capture.head_data[15]
+  Endpoint: u_lane1.u_row_response.entry[15]
+     0.1412 ^ u_lane1.u_row_capture.u_head_gate.u_cell/GCLK (gate on clkbuf_leaf_6_clk)
+     0.1705 ^ u_lane1.u_row_capture.head_data[15]/CLK
+     0.2416 ^ hold19019/Y (HB4xp67_ASAP7_75t_L)
+     0.2470 v u_lane1.u_row_response.entry[15]/D      data arrival time
+     0.2384 ^ u_lane1.u_row_response.entry[15]/CLK (capture, through clkbuf_leaf_841_clk_regs)
+     0.0080   clock uncertainty    +0.0057 hold
+    -0.0052   slack (VIOLATED)
+
+Diagnosis
+---------
+
+- Slack. The flow's own extraction (OpenRCX with the platform's rules, in
+  the first report of the ECO stage under trial) gives SS setup -16.1 ps
+  with -616.1 ps in all and FF hold -5.2 ps with -147.7 ps in all, within
+  1 ps of the tool's figures;
+  global route had estimated +2.2 ps and +5.0 ps. Both worst paths start
+  behind the row capture's clock gate ``u_head_gate``: in lane 3 its
+  registers are clocked 57 ps after the capture register at SS, in lane 1
+  68 ps before it at FF. The gate re-hanging of the tree stage balances a
+  gate's registers against the register mean, not against the registers
+  they talk to, so these pairs keep the tree's spread. The hold misses on
+  ``scan_in[2]`` (SS, TT) are a port path, whose minimum input delay of 0
+  counts from the register mean. TT is not repaired by the flow (it
+  repairs SS and FF), and shows 2 endpoints short by up to 3.2 ps.
+- Slew. The 36 pins over 320 ps at SS are the loads of a few nets that a
+  BUFx2 of the synthesized netlist drives, ten loads each over routed
+  wires (``_095536_`` drives ``_039318_``, whose loads include
+  ``_130213_``, ``_128483_`` and ``_108004_``); global route's repair had
+  not seen them.
+- Static IR drop. The average drop is 1.5 mV on VDD and 1.2 mV on VSS, but
+  VDD reaches 24.0 mV in the strip of standard cells between the west core
+  edge and the upper macro row (x 20 to 40 um, y 105 to 135 um; 2,418 of
+  686,236 nodes over 2%), and VSS 14 to 15 mV only at macro supply pins
+  (7 nodes). M5 meets M8 by single-cut stacks on free M6 and M7 tracks
+  (the rule of no grid shape on a reserved track), so where M5 straps are
+  cut by a macro or sparse near an edge the current has few paths down. A
+  cure changes the grid (more M5 straps or stacks there), which reruns the
+  flow from the grid stage.
+
+Own checks
+----------
+
+``make signoff`` runs the own checks beside the tool. In x1 they did not
+run: ``views.tcl`` stopped the FF session with ``invoked "return" outside
+of a proc``, so ``own-checks`` ended at its ``views`` prerequisite and wrote
+no report, and the signoff target read the missing report as no miss. Both
+are fixed in 0d2d862; the own checks have still not run on a routed
+netlist.
+
+Not run or open
+---------------
+
+- Core skew, the trunk share on M6 and M7, the SLVT share on the routed
+  database, scan shift, feedthrough and reset simulations on the final
+  netlist: not run on x1 (see above).
+- An ECO stage on the routed database (repair on extracted wires, then
+  reroute of the changed nets) is being tried on x1's routed database; it
+  is not part of the flow that made this verdict.

@@ -14,29 +14,37 @@ run records in `runs/`.
 
 ## Status
 
-![cell placement after global route, run p1](doc/groute.png)
+![routed layout of run x1 (M3, M4, M6, M7)](doc/route.png)
 
-Not signed off, and no full sign-off run has reached its verdict yet. Run
-p1, the first `make signoff` from a clean checkout, reached detailed
-routing; the router had not finished when the session ended, so there is no
-routed database, GDS or verdict yet. The picture shows p1's cells after
-global route (flops blue, clock gates red, buffers green, other logic
-orange, macros grey).
+Not signed off. Run x1, one `make signoff` at commit e435e38 (synthesis to
+global route reused by signature, see `runs/x1-signoff.rst`), routed the
+full-size design with no violation and ran `signoff run signoff/rwe.toml`
+in full, both modes at SS, TT and FF, to its verdict:
+
+    SIGNOFF FAIL rwe (not signed off): 25 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each of its misses stands in `signoff/pending` with its figure. The own
+checks did not run in that make (a fault of the views script, fixed in
+0d2d862). The picture shows x1's routed layout (M3, M4, M6 and M7; the kit
+has no layout of the SRAM macros, which show as dark rectangles).
 
 The table gives the targets against measured results; each figure names the
-run and commit that made it. Run p1 is one `make signoff` from a clean
-checkout (`runs/p1-signoff.rst`).
+run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | no verdict: detailed routing unfinished | p1, e98303a |
-| Timing after global route, `func` | setup and hold >= 0 at 1.0 ns, SS and FF, 5% OCV | SS setup +3.7 ps, FF hold +4.9 ps (p1); SS setup +2.2 ps, FF hold +5.0 ps (x1) | p1, 61ff020; x1, f3e2410 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF FAIL: ir, slack, electrical; 25 checks pass | x1, e435e38 |
+| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup -16.1 ps (98 endpoints); hold SS -6.8 ps (2), TT -3.2 ps (2), FF -5.2 ps (77); TT setup +162.7 ps, FF setup +224.3 ps | x1, e435e38 |
+| Timing, `shift` | setup and hold >= 0 at 10 ns | setup +4,830.3 ps at SS; hold as in `func` (-6.8 ps at SS) | x1, e435e38 |
+| Slew | Liberty's 320 ps | 36 pins over at SS, worst 618.5 ps; 13 over at TT and at FF | x1, e435e38 |
+| Timing after global route, `func` | estimate | SS setup +3.7 ps, FF hold +4.9 ps (p1); SS setup +2.2 ps, FF hold +5.0 ps (x1) | p1, 61ff020; x1, f3e2410 |
 | Global route | no overflow, reserved tracks blocked | no overflow, 29.32% of resources (p1), 28.07% (x1) | p1, 61ff020; x1, f3e2410 |
-| Detailed route | no violation | 32,739 violations after the first pass, 278 after the fourth, 22 after the eighth; stopped unfinished | p1, e98303a |
+| Detailed route | no violation | 0 violations after the seventh pass, 0 antenna violations; signoff routing, drc and lvs pass | x1, e435e38 |
+| Power | (recorded) | 216.65 mW on the bench's workload at 1.0 GHz | x1, e435e38 |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 | p1g, 37f1f18 |
 | Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | p1g, 37f1f18 |
 | Loop latency | <= 7 cycles | 6 cycles (bench; `loop-latency` check) | p1g, 37f1f18; s1, a7f275b |
-| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the clock-tree netlist (`feedthrough-sim`) | s1, a7f275b |
+| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the clock-tree netlist (`feedthrough-sim`); not yet run on the final netlist | s1, a7f275b |
 | Scan chains | 16, within 10% | 16 chains of 885 and 886 flops, 3 lockup latches; all 16 shift with their length and polarity (`scan-sim`) | p1, 61ff020; s1, a7f275b |
 | Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low (`reset-sim`) | s1, a7f275b |
 | Cells at synthesis | about 45,000 | 78,012 (open: see runs/i1-place.rst) | p1, 61ff020 |
@@ -44,10 +52,10 @@ checkout (`runs/p1-signoff.rst`).
 | `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
 | SLVT share | <= 28% | 1.0% (p1), 1.15% (x1) after global route | p1, 61ff020; x1, f3e2410 |
 | Starting utilization, outline | 48%, 2:1 | 48.06%, 298.08 x 149.04 um die | p1, 61ff020 |
-| Core skew | <= 80 ps | not measured on the routed design; register arrivals at SS after the tree (estimated wires) span 338.2 to 407.0 ps | p1, 61ff020 |
-| Static IR drop | <= 2% per rail | not measured: needs the routed database | |
-| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share not measured (needs routed wires); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,165 M7 reserved tracks | x1, f3e2410 |
-| Netlist checks | signoff function and logic groups | lock, size, design, structure, bench, coverage, crossings, equiv pass on p1's netlist after global route; gatesim and rtl pass on an earlier netlist of the same tree | p1g, 37f1f18; ft1, e98303a |
+| Core skew | <= 80 ps | not measured on the routed design (own checks did not run in x1); register arrivals at SS after the tree (estimated wires) span 338.2 to 407.0 ps | p1, 61ff020 |
+| Static IR drop | <= 2% per rail | VDD 3.43% (24.0 mV), VSS 2.19% (15.3 mV) | x1, e435e38 |
+| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share not measured on routed wires (own checks did not run in x1); after global route 0 abutting padded cells of 21,669 and 0 shapes on the 583 M6 and 1,165 M7 reserved tracks | x1, f3e2410 |
+| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings pass on the final netlist | x1, e435e38 |
 | Mutants, coverage | signoff bars | mutants 30 of 30 and 20 of 20; 99.3% of lines, 99.1% of branches | mut2, tb2m, 9b5613a |
 
 ## RTL freeze
@@ -105,9 +113,11 @@ project's own checks:
 `backend-checks-bad` and `sim-checks-bad` run each own check on a faulty
 input and fail unless every one fails. A miss of either kind stands in
 `signoff/pending` with its figure. `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. In run p1 the stages through global route took 1.5
-hours on 8 threads, and each pass of detailed routing about an hour, at up
-to 35 GB.
+`runs/signoff.csv`, which run x1 wrote. In run p1 the stages through
+global route took 1.5 hours on 8 threads; in run x1 detailed routing took
+2 hours 19 minutes on 14 threads at up to 34.7 GB, and the sign-off command
+93 minutes with 8 jobs, 82 of them in its SDC audits. Detailed routing
+needs the machine's memory to itself.
 
 The supply is fed over the block's M9 pins, which cover every M9 strap over
 its full length; sign-off's static drop analysis feeds each rail there.
@@ -120,21 +130,26 @@ Closed: the specification, interface and design review; the reference
 model and the two Murphi models (`make model`, outside CI); the full-size
 RTL, frozen at 9b5613a; the bench (12 runs, exact compare, throughput
 figures); mutants and coverage; both modes' constraints; the flow from
-synthesis through clock tree and global route in `make`, one script and
-one saved database a stage; the own checks and their faulty inputs.
+synthesis to the routed database, GDS and views in `make`, one script and
+one saved database a stage, routed clean (x1); the own checks and their
+faulty inputs.
 
 Open:
 
-- Sign-off. No `make signoff` has reached its verdict, so `signoff/pending`
-  is not written yet. Run p1 reached detailed routing, which came down to
-  22 violations in eight passes (about three hours on 8 threads) and was
-  stopped unfinished when the session's time ran out.
-  Run x1 (commit f3e2410, hold repair with the kit's delay cells) has the
-  clock tree and global route of the current commit and is the next to be
-  routed (`runs/p1-signoff.rst`).
-- Routed figures: core skew, static IR drop, the clock-trunk share on M6
-  and M7, SLVT share and timing after extraction, DRC and LVS, and the
-  hand-off views, which all need the routed database.
+- Sign-off. Run x1's verdict is SIGNOFF FAIL on three checks, each item
+  listed in `signoff/pending` (`runs/x1-signoff.rst`):
+  - slack: setup -16.1 ps at SS (98 endpoints) and hold -3.2 to -6.8 ps at
+    SS, TT and FF in both modes; both worst paths start behind a lane's
+    row-capture clock gate, whose registers sit 57 to 68 ps from the
+    registers they talk to;
+  - electrical: 36 pins over Liberty's 320 ps slew at SS, on nets that a
+    BUFx2 of the synthesized netlist drives over routed wires;
+  - ir: static drop 3.43% on VDD in the strip west of the upper macro
+    row, and 2.19% on VSS at macro pins, against 2%. The cure changes the
+    grid and reruns the flow from the grid stage.
+- Own checks on the routed design (core skew, trunk share, SLVT share,
+  scan shift, feedthrough and reset on the final netlist): not run in x1,
+  because the views script failed in its FF session (fixed in 0d2d862).
 - Cell count. Synthesis gives 78,012 cells and the clock tree and its hold
   repair bring the block to 92,302 after global route (x1), against the
   specification's estimate of about 50,000 placed cells. `TAGS` stays at
