@@ -22,6 +22,7 @@ p1g    37f1f18  netlist      n/a        n/a       n/a          n/a       n/a    
 x1     f3e2410  groute       +0.002     0.000     +0.005       0         not run   13,482       delay cells for hold: tree added 10,542 cells; not detail-routed
 x1     e435e38  droute       n/a        n/a       n/a          0         0         13,482       router clean after its seventh pass, 8,334 s on 14 threads, 34.7 GB
 x1     e435e38  signoff      -0.016     -0.616    -0.007       0         0         13,481       SIGNOFF FAIL: ir (3.43% VDD), slack, electrical (slew); 25 checks pass
+x1     0d2d862  own checks   -0.016     -0.616    -0.007       0         0         13,481       trunk share 85.84% (miss); skew 73.6 ps, SLVT 1.15%, scan, feedthrough, reset pass
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``

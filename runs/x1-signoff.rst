@@ -133,31 +133,87 @@ Diagnosis
   ``_130213_``, ``_128483_`` and ``_108004_``); global route's repair had
   not seen them.
 - Static IR drop. The average drop is 1.5 mV on VDD and 1.2 mV on VSS, but
-  VDD reaches 24.0 mV in the strip of standard cells between the west core
-  edge and the upper macro row (x 20 to 40 um, y 105 to 135 um; 2,418 of
-  686,236 nodes over 2%), and VSS 14 to 15 mV only at macro supply pins
-  (7 nodes). M5 meets M8 by single-cut stacks on free M6 and M7 tracks
-  (the rule of no grid shape on a reserved track), so where M5 straps are
-  cut by a macro or sparse near an edge the current has few paths down. A
-  cure changes the grid (more M5 straps or stacks there), which reruns the
-  flow from the grid stage.
+  VDD reaches 24.0 mV in the 6.3 um channel between the macros
+  ``u_lane0.u_path.u_buffer`` (x 15.6 to 23.9 um) and
+  ``u_lane0.u_row_stage.u_tags`` (x 30.2 to 39.2 um), y 99 to 133 um;
+  2,418 of 686,236 nodes are over 2%, 2,224 of them in the window of
+  x 20 to 40 um, y 100 to 150 um. VSS reaches 14 to 15 mV only at
+  macro supply pins (7 nodes). Read on x1's grid database: that channel
+  has the M5 straps at x 24.468 and 29.844 um, which pass within the
+  macros' 1 um halo, and one strap that the grid generator added in the
+  channel (x 26.832 um, y 96.9 to 134.8 um); M5 meets M8 only by
+  single-cut stacks on free M6 and M7 tracks, since no grid shape may lie
+  on a reserved track. Which of these links carries too little was not
+  traced. A cure changes the grid, which reruns the flow from the grid
+  stage.
 
 Own checks
 ----------
 
-``make signoff`` runs the own checks beside the tool. In x1 they did not
-run: ``views.tcl`` stopped the FF session with ``invoked "return" outside
-of a proc``, so ``own-checks`` ended at its ``views`` prerequisite and wrote
-no report, and the signoff target read the missing report as no miss. Both
-are fixed in 0d2d862; the own checks have still not run on a routed
-netlist.
+``make signoff`` runs the own checks beside the tool. In that make they did
+not run: ``views.tcl`` stopped the FF session with ``invoked "return"
+outside of a proc``, so ``own-checks`` ended at its ``views`` prerequisite
+and wrote no report, and the signoff target read the missing report as no
+miss. Both are fixed in 0d2d862, and ``make BUILD_DIR=build/x1
+own-checks`` then ran them on x1's final database at 0d2d862 (no stage
+rebuilt; views 172 s at SS and 267 s at FF):
+
+==================== ======= ==============================================================
+Target               Result  Figures
+==================== ======= ==============================================================
+checks               pass    floorplan, scan and constraints: 0 failures, 12,045 passes
+backend-checks       fail    trunk share 85.84% of 13,352 um (at least 95%); 0 abutting
+                             padded cells of 21,669; 0 shapes on the 583 M6 and 1,165 M7
+                             reserved tracks
+(by hand) slvt.py    pass    SLVT 1.15% (1,062 of 92,302 cells), at most 28%
+(by hand) skew.py    pass    core skew 73.6 ps at SS (320.8 to 394.5 ps, mean 359.5 ps,
+                             13,979 registers), 57.1 ps at FF; macros -38.5 to +20.2 ps
+                             from the register mean at SS
+backend-checks-bad   pass    every rule, SLVT and skew check failed on its faulty input
+sim-checks           pass    scan-sim: 16 chains, 14,162 flops, 1,046 shift cycles;
+                             reset-sim: 27 outputs defined, 20 payloads unknown only while
+                             their valid is low (RTL, synthesized netlist); feedthrough-sim:
+                             2 cycles on 576 of 576 bits (RTL, final netlist); loop latency 6
+sim-checks-bad       pass    every simulation check failed on its faulty input
+==================== ======= ==============================================================
+
+``backend-checks`` stops at its first miss, so its SLVT and skew checks
+were run by hand afterwards on the same reports (``slvt.py``, ``skew.py``),
+with the results above. The flow's timing of the final database, from the
+views' SPEF, gives SS setup -16.1 ps (-616.1 ps in all), SS hold -6.8 ps
+(-10.1 ps), FF hold -5.2 ps (-148.4 ps), the tool's figures.
+
+The trunk share misses because 1,891 um of the 13,352 um of trunk wire
+lies on M2 to M5 (M4 800, M5 589, M3 332, M2 170 um). Some trunk nets lie
+off M6 and M7 entirely, among them ``clknet_7_31__leaf_clk_regs``
+(57.9 um) and ``clknet_1_1__leaf_u_packer.out_clock`` (67.3 um), and
+``delaynet_10_clk`` has 97.2 of its 108.7 um below M6; the rest is the
+drop from M6 to each buffer's pins. The route stage gives the router M6
+and M7 as the clock layer range, which it applies to the nets that it
+takes for clock nets; why these nets lie lower was not traced. 144 of the
+392 trunk nets are shorter than 20 um.
+
+ECO trial
+---------
+
+A stage on the routed database (``flow/scripts/eco.tcl``, not run by
+make) read x1's routed database, extracted it with OpenRCX, and reported
+SS setup -16.1 ps and FF hold -5.2 ps, as the tool did. ``repair_design``
+found 4 slew violations against the tool's 36, although the same
+extraction gives the tool's slack figures; why was not traced. Repair
+then touched 1,631 instances (288 more cells, 282 of them hold buffers),
+the wires of the 2,612 nets on them were taken up, and ``detailed_route``
+ran again. A first attempt was stopped beside the sign-off run for
+memory; the second stood at 1,427,274 violations at 40% of its first pass
+after 17 minutes, at 41.9 GB, and was stopped. The cause was not traced;
+the verdict above is of the database before any ECO.
 
 Not run or open
 ---------------
 
-- Core skew, the trunk share on M6 and M7, the SLVT share on the routed
-  database, scan shift, feedthrough and reset simulations on the final
-  netlist: not run on x1 (see above).
-- An ECO stage on the routed database (repair on extracted wires, then
-  reroute of the changed nets) is being tried on x1's routed database; it
-  is not part of the flow that made this verdict.
+- The ECO stage: not working yet (above).
+- The three misses of the tool (slack, electrical, ir) and the trunk
+  share, all listed in ``signoff/pending``.
+- One macro clock pin set is 20.2 ps after the register mean at SS
+  (``skew.py``), outside the planned window of 0 to 40 ps early (design
+  review R10); no check judges that window yet.

@@ -25,7 +25,8 @@ in full, both modes at SS, TT and FF, to its verdict:
 
 Each of its misses stands in `signoff/pending` with its figure. The own
 checks did not run in that make (a fault of the views script, fixed in
-0d2d862). The picture shows x1's routed layout (M3, M4, M6 and M7; the kit
+0d2d862); run afterwards on the same database, all pass but the clock
+trunk share (85.84% against 95%), which is listed too. The picture shows x1's routed layout (M3, M4, M6 and M7; the kit
 has no layout of the SRAM macros, which show as dark rectangles).
 
 The table gives the targets against measured results; each figure names the
@@ -43,18 +44,18 @@ run and commit that made it.
 | Power | (recorded) | 216.65 mW on the bench's workload at 1.0 GHz | x1, e435e38 |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 | p1g, 37f1f18 |
 | Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | p1g, 37f1f18 |
-| Loop latency | <= 7 cycles | 6 cycles (bench; `loop-latency` check) | p1g, 37f1f18; s1, a7f275b |
-| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the clock-tree netlist (`feedthrough-sim`); not yet run on the final netlist | s1, a7f275b |
-| Scan chains | 16, within 10% | 16 chains of 885 and 886 flops, 3 lockup latches; all 16 shift with their length and polarity (`scan-sim`) | p1, 61ff020; s1, a7f275b |
-| Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low (`reset-sim`) | s1, a7f275b |
+| Loop latency | <= 7 cycles | 6 cycles (bench and `loop-latency` check) | x1, e435e38 and 0d2d862 |
+| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the final netlist (`feedthrough-sim`) | x1, 0d2d862 |
+| Scan chains | 16, within 10% | 16 chains of 885 and 886 flops, 3 lockup latches (p1); all 16 shift with their length and polarity in the final netlist, 14,162 flops, 1,046 shift cycles (`scan-sim`) | p1, 61ff020; x1, 0d2d862 |
+| Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low, RTL and synthesized netlist (`reset-sim`) | x1, 0d2d862 |
 | Cells at synthesis | about 45,000 | 78,012 (open: see runs/i1-place.rst) | p1, 61ff020 |
 | Cells | about 50,000 placed | 81,453 placed; after global route 99,893 (p1) and 92,302 (x1) | p1, 61ff020; x1, f3e2410 |
 | `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
-| SLVT share | <= 28% | 1.0% (p1), 1.15% (x1) after global route | p1, 61ff020; x1, f3e2410 |
+| SLVT share | <= 28% | 1.15% on the routed database (1,062 of 92,302 cells) | x1, 0d2d862 (own check) |
 | Starting utilization, outline | 48%, 2:1 | 48.06%, 298.08 x 149.04 um die | p1, 61ff020 |
-| Core skew | <= 80 ps | not measured on the routed design (own checks did not run in x1); register arrivals at SS after the tree (estimated wires) span 338.2 to 407.0 ps | p1, 61ff020 |
+| Core skew | <= 80 ps | 73.6 ps at SS over 13,979 registers (mean 359.5 ps), 57.1 ps at FF; macros -38.5 to +20.2 ps from the register mean at SS | x1, 0d2d862 (own check) |
 | Static IR drop | <= 2% per rail | VDD 3.43% (24.0 mV), VSS 2.19% (15.3 mV) | x1, e435e38 |
-| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share not measured on routed wires (own checks did not run in x1); after global route 0 abutting padded cells of 21,669 and 0 shapes on the 583 M6 and 1,165 M7 reserved tracks | x1, f3e2410 |
+| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 85.84% of 13,352 um in 392 trunk nets (miss); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,165 M7 reserved tracks; on the routed database | x1, 0d2d862 (own check) |
 | Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings pass on the final netlist | x1, e435e38 |
 | Mutants, coverage | signoff bars | mutants 30 of 30 and 20 of 20; 99.3% of lines, 99.1% of branches | mut2, tb2m, 9b5613a |
 
@@ -144,12 +145,18 @@ Open:
     registers they talk to;
   - electrical: 36 pins over Liberty's 320 ps slew at SS, on nets that a
     BUFx2 of the synthesized netlist drives over routed wires;
-  - ir: static drop 3.43% on VDD in the strip west of the upper macro
-    row, and 2.19% on VSS at macro pins, against 2%. The cure changes the
-    grid and reruns the flow from the grid stage.
-- Own checks on the routed design (core skew, trunk share, SLVT share,
-  scan shift, feedthrough and reset on the final netlist): not run in x1,
-  because the views script failed in its FF session (fixed in 0d2d862).
+  - ir: static drop 3.43% on VDD in the channel between two macros at
+    the west end of the upper macro row, and 2.19% on VSS at macro pins,
+    against 2%. The cure changes the grid and reruns the flow from the
+    grid stage.
+- Clock trunk share (own check `backend-checks`, in `signoff/pending`):
+  85.84% of the trunk wire on M6 and M7 against 95%; 1,891 um of 13,352 um
+  lies on M2 to M5. The other own checks pass on x1's final database
+  (run at 0d2d862, after the views fix).
+- ECO stage. `flow/scripts/eco.tcl` is not run by make: its trial on x1's
+  routed database repaired timing on extracted wires, but rerouting the
+  2,612 nets it touched stood at 1.4 million violations in the router's
+  first pass and was stopped (`runs/x1-signoff.rst`).
 - Cell count. Synthesis gives 78,012 cells and the clock tree and its hold
   repair bring the block to 92,302 after global route (x1), against the
   specification's estimate of about 50,000 placed cells. `TAGS` stays at
