@@ -26,8 +26,9 @@ in full, both modes at SS, TT and FF, to its verdict:
 Each of its misses stands in `signoff/pending` with its figure. The own
 checks did not run in that make (a fault of the views script, fixed in
 0d2d862); run afterwards on the same database, all pass but the clock
-trunk share (85.84% against 95%), which is listed too. The picture shows x1's routed layout (M3, M4, M6 and M7; the kit
-has no layout of the SRAM macros, which show as dark rectangles).
+trunk share (85.84% against 95%), which is listed too. The picture shows
+x1's routed layout (M3, M4, M6 and M7; the kit has no layout of the SRAM
+macros, which show as dark rectangles).
 
 The table gives the targets against measured results; each figure names the
 run and commit that made it.
@@ -41,9 +42,9 @@ run and commit that made it.
 | Timing after global route, `func` | estimate | SS setup +3.7 ps, FF hold +4.9 ps (p1); SS setup +2.2 ps, FF hold +5.0 ps (x1) | p1, 61ff020; x1, f3e2410 |
 | Global route | no overflow, reserved tracks blocked | no overflow, 29.32% of resources (p1), 28.07% (x1) | p1, 61ff020; x1, f3e2410 |
 | Detailed route | no violation | 0 violations after the seventh pass, 0 antenna violations; signoff routing, drc and lvs pass | x1, e435e38 |
-| Power | (recorded) | 216.65 mW on the bench's workload at 1.0 GHz | x1, e435e38 |
-| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 | p1g, 37f1f18 |
-| Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | p1g, 37f1f18 |
+| Power | (recorded) | 216.65 mW at TT on the bench's workload run at 1.0 GHz (macros 152.2 mW, leakage 3.2 mW) | x1, e435e38 |
+| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 | x1, e435e38 |
+| Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | x1, e435e38 |
 | Loop latency | <= 7 cycles | 6 cycles (bench and `loop-latency` check) | x1, e435e38 and 0d2d862 |
 | Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the final netlist (`feedthrough-sim`) | x1, 0d2d862 |
 | Scan chains | 16, within 10% | 16 chains of 885 and 886 flops, 3 lockup latches (p1); all 16 shift with their length and polarity in the final netlist, 14,162 flops, 1,046 shift cycles (`scan-sim`) | p1, 61ff020; x1, 0d2d862 |
@@ -57,12 +58,12 @@ run and commit that made it.
 | Static IR drop | <= 2% per rail | VDD 3.43% (24.0 mV), VSS 2.19% (15.3 mV) | x1, e435e38 |
 | Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 85.84% of 13,352 um in 392 trunk nets (miss); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,165 M7 reserved tracks; on the routed database | x1, 0d2d862 (own check) |
 | Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings pass on the final netlist | x1, e435e38 |
-| Mutants, coverage | signoff bars | mutants 30 of 30 and 20 of 20; 99.3% of lines, 99.1% of branches | mut2, tb2m, 9b5613a |
+| Mutants, coverage | signoff bars | mutants 30 of 30 and 20 of 20; 99.27% of lines (546 of 550), 99.13% of branches (227 of 229) | x1, e435e38 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 9b5613a: `rtl/` and `sim/` are unchanged since,
-and the runs so far (p1, p1g, ft1) called for no RTL change. Coverage stands
+and the runs so far (p1, p1g, ft1, x1) called for no RTL change. Coverage stands
 at 99.3% of lines and 99.1% of branches (run mut2), and runs in CI. Any later
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
