@@ -188,10 +188,12 @@ lies on M2 to M5 (M4 800, M5 589, M3 332, M2 170 um). Some trunk nets lie
 off M6 and M7 entirely, among them ``clknet_7_31__leaf_clk_regs``
 (57.9 um) and ``clknet_1_1__leaf_u_packer.out_clock`` (67.3 um), and
 ``delaynet_10_clk`` has 97.2 of its 108.7 um below M6; the rest is the
-drop from M6 to each buffer's pins. The route stage gives the router M6
-and M7 as the clock layer range, which it applies to the nets that it
-takes for clock nets; why these nets lie lower was not traced. 144 of the
-392 trunk nets are shorter than 20 um.
+drop from M6 to each buffer's pins. All 392 are clock nets in the
+database (signal type CLOCK), to which the route stage gives M6 and M7 as
+the clock layer range. 62 of them, 938 um in all (15 um each on average),
+lie more than half below M6 (823 um); the other 330 carry 1,068 um below
+M6, their drops to the pins. 144 of the 392 are shorter than 20 um. Why
+the router left the short nets low was not traced.
 
 ECO trial
 ---------
