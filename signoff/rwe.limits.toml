@@ -91,3 +91,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_steps_per_kcycle"
 min = 3900
+
+[[goal]]
+figure = "die_area_um2"
+max = 44430
