@@ -17,7 +17,7 @@ SCRIPTS := flow/scripts
 CHECKS := flow/checks
 
 export FLOW_HOME PLATFORM_DIR LIB_DIR LEF_DIR THREADS BUILD_DIR DESIGN_TOP DESIGN_FILES SDC_FUNC SDC_SHIFT
-export $(filter SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% ROUTE_%,$(.VARIABLES))
+export $(filter SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% REPAIR_% ROUTE_% IR_%,$(.VARIABLES))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := env TMPDIR=/tmp TERM=$${TERM:-dumb} yosys -c
@@ -98,13 +98,22 @@ $(B)/6_scan.odb: $(B)/sig/scan
 
 # placement
 $(B)/sig/place: $(B)/6_scan.odb $(COMMON) $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
-	$(call sign,PLACE_% ROUTE_% SCAN_% FLOOR_% $(COMMON_VARS))
+	$(call sign,PLACE_% REPAIR_% ROUTE_% SCAN_% FLOOR_% $(COMMON_VARS))
 
 $(B)/7_place.odb: $(B)/sig/place
 	$(call run,place,$(OPENROAD) $(SCRIPTS)/place.tcl)
 
 $(B)/place.png: $(B)/reports/7_place.json $(SCRIPTS)/picture.py
 	$(call run,picture,klayout -zz -rd layout=$< -rd png=$@ -r $(SCRIPTS)/picture.py)
+
+# static drop estimate of any stage, e.g. make ir IR_STAGE=9_groute
+IR_STAGE ?= 7_place
+.PHONY: ir
+ir: $(B)/reports/ir_$(IR_STAGE).txt
+	@cat $<
+
+$(B)/reports/ir_%.txt: $(B)/%.odb $(COMMON) $(SCRIPTS)/ir.tcl $(IR_POWER_FIXTURE)
+	$(call run,ir_$*,env IR_STAGE=$* $(OPENROAD) $(SCRIPTS)/ir.tcl)
 
 # checks on the placed design
 $(B)/reports/%.json: $(B)/%.odb $(SCRIPTS)/dump.tcl

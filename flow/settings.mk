@@ -27,7 +27,7 @@ FLOOR_PAD_SITES := 1
 MACRO_SOUTH_BAND_UM := 16
 MACRO_NORTH_BAND_UM := 14
 MACRO_EDGE_CLEAR_UM := 14
-MACRO_CHANNEL_UM := 6
+MACRO_CHANNEL_UM := 4
 MACRO_HALO_UM := 2
 MACRO_LANE_PATTERN := u_lane([0-9]+)
 MACRO_ROW_STATE := u_row_state
@@ -45,12 +45,19 @@ PIN_SIDE_LAYER := M4
 PIN_SIDE_PITCH_UM := 0.192
 
 # power grid
-PDN_M5_WIDTH_UM := 0.12
+PDN_M5_WIDTH_UM := 0.216
 PDN_M5_PITCH_UM := 5.4
-PDN_M8_WIDTH_UM := 1.6
-PDN_M8_PITCH_UM := 10.24
+PDN_M8_WIDTH_UM := 0.8
+PDN_M8_PITCH_UM := 5.12
 PDN_M9_WIDTH_UM := 1.6
 PDN_M9_PITCH_UM := 12.8
+
+# static drop estimate at 0.70 V, with run x1's workload power by instance
+# and the specification's macro figures in mW
+IR_SUPPLY_V := 0.70
+IR_DROP_MAX := 0.02
+IR_POWER_FIXTURE := tests/fixtures/x1_instance_power.tsv.gz
+IR_MACRO_MW := fakeram_256x64 2.5 fakeram7_256x34 1.5 fakeregfile_128x64 1.5
 
 # scan
 SCAN_CHAINS := 16
@@ -64,3 +71,8 @@ PLACE_DENSITY := 0.62
 PLACE_SETUP_MARGIN_PS := 0
 PLACE_REPAIR_TNS := 100
 PLACE_SLVT_SHARE_MAX := 0.28
+
+# slew and capacitance repair at placement, after the tree and after global
+# route, in percent below the Liberty limits (320 ps at SS)
+REPAIR_SLEW_MARGIN := 20
+REPAIR_CAP_MARGIN := 20

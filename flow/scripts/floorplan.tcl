@@ -46,8 +46,8 @@ set total [expr {$cell_area + $scan_extra + $pad_area + $macro_area}]
 set core_area [expr {$total / $::env(FLOOR_UTILIZATION)}]
 
 # 2:1 outline on the row grid
-# The core sits a margin inside the die. The outline is exactly twice as wide as
-# it is high, so the core height solves
+# The core sits a margin inside the die. The outline is twice as wide as it is
+# high, so the core height solves
 # height * (aspect * height + (aspect - 1) * 2 * margin) = core area.
 set row_height 0.270
 set margin $::env(FLOOR_CORE_MARGIN_UM)
@@ -56,7 +56,12 @@ set extra [expr {($aspect - 1) * 2 * $margin}]
 set height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 set height [expr {round($height / $row_height) * $row_height}]
 set die_height [expr {$height + 2 * $margin}]
-set die_width [expr {$aspect * $die_height}]
+
+# Copies of the block abut east to west, so the width is a whole number of
+# reserved M7 groups. Otherwise every other copy's reserved tracks sit half a
+# pitch off its neighbour's.
+set group [expr {$::env(FLOOR_RESERVED_STRIDE) * 0.064}]
+set die_width [expr {floor($aspect * $die_height / $group + 1e-6) * $group}]
 set width [expr {$die_width - 2 * $margin}]
 set util [expr {100.0 * $total / ($width * $height)}]
 set report [open $build/reports/floorplan.txt w]

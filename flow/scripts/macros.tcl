@@ -62,7 +62,9 @@ set channel $::env(MACRO_CHANNEL_UM)
 # A row of macros is split about the lane's centre. Each side is pushed to the
 # slice's outer edge, and macros west of the centre are mirrored so that every pin
 # edge (the left edge in R0) faces the lane's logic in the middle. The outer macro
-# of a side faces the back of the inner one across a channel.
+# of a side faces the back of the inner one across a channel of two halos, so
+# no row and no cell lies between macros: cells there had the worst supply
+# drop on run x1, and the pins are reached from M4 and M5.
 proc place_row {lane west east y_of} {
   set left [expr {$::core_x1 + $::column + $lane * $::slice}]
   set right [expr {$left + $::slice}]

@@ -12,17 +12,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M5 straps sit on free M7 tracks, because the vias from M5 to M8 land on M7
-# at the strap's centre. The first strap of a pair is centred on track 2 of a group
-# of four and the second five tracks further on (track 3). The pitch is a whole
-# number of groups.
+# The vias from M5 to M8 land on the free M7 tracks inside each M5 strap. A
+# strap of 0.216 um covers the tracks on either side of its centre, so the
+# first strap of a pair is centred on track 2 of a group of four and the second
+# on track 0 of the next group but one. Both then take stacks on two free
+# tracks. The pitch is a whole number of groups.
 set m7_pitch 0.064
 set m7_offset 0.016
 set group [expr {$::env(FLOOR_RESERVED_STRIDE) * $m7_pitch}]
 set m5_width $::env(PDN_M5_WIDTH_UM)
 set m5_pitch [expr {round($::env(PDN_M5_PITCH_UM) / $group) * $group}]
 set m5_first [expr {$m7_offset + 10 * $group + 2 * $m7_pitch}]
-set m5_spacing [expr {5 * $m7_pitch - $m5_width}]
+set m5_spacing [expr {6 * $m7_pitch - $m5_width}]
 
 # standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -47,11 +48,12 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # M5 to M8
-# Each crossing of an M5 and an M8 strap of one net gets single-cut stacks on the
-# free M7 track nearest the strap's centre and on every other free M6 track inside
-# the M8 strap. M6 and M7 carry nothing else of the grid, so every reserved track
-# stays clear. Straps that pdngen adds in macro channels can miss the M7 pattern,
-# so the track is searched for each strap.
+# Each crossing of an M5 and an M8 strap of one net gets single-cut stacks on
+# the free M7 tracks inside the M5 strap, two tracks apart, and on every other
+# M6 track inside the M8 strap. M6 and M7 carry nothing else of the grid, so
+# every reserved track stays clear. A strap that crosses M8 of its net without
+# a stack stops the stage. pdngen adds straps of minimum width in the channels
+# between macros, where no cell stands, and those are too narrow for a stack.
 set via56 [$tech findVia VIA56]
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
@@ -62,6 +64,9 @@ set m7_step [expr {[lindex $m7_tracks 1] - $m7_origin}]
 set stride $::env(FLOOR_RESERVED_STRIDE)
 set enclosure [expr {int(0.012 * $dbu)}]
 set stacks 0
+set crossings 0
+set unjoined 0
+set thin 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set m5_boxes {}
@@ -79,41 +84,54 @@ foreach net_name {VDD VSS} {
   }
   set swire [odb::dbSWire_create $net ROUTED]
   foreach strap $m5_boxes {
-    set centre [expr {([$strap xMin] + [$strap xMax]) / 2.0}]
-    set x ""
+    if {[$strap getDX] < int($m5_width * $dbu)} {
+      incr thin
+      continue
+    }
+    set columns {}
     set first [expr {int(ceil(([$strap xMin] + $enclosure - $m7_origin) / double($m7_step)))}]
     set last [expr {int(floor(([$strap xMax] - $enclosure - $m7_origin) / double($m7_step)))}]
     for {set i $first} {$i <= $last} {incr i} {
-      set candidate [expr {$m7_origin + $i * $m7_step}]
-      if {$i % $stride != 0 && ($x eq "" || abs($candidate - $centre) < abs($x - $centre))} {
-        set x $candidate
+      if {$i % $stride != 0 && ([llength $columns] == 0 || $i - [lindex $columns end] >= 2)} {
+        lappend columns $i
       }
-    }
-    if {$x eq ""} {
-      continue
     }
     foreach beam $m8_boxes {
-      if {$x < [$beam xMin] || $x > [$beam xMax]} {
+      if {[$beam xMax] < [$strap xMin] || [$beam xMin] > [$strap xMax] ||
+          [$beam yMax] < [$strap yMin] || [$beam yMin] > [$strap yMax]} {
         continue
       }
+      incr crossings
       set low [expr {max([$beam yMin], [$strap yMin]) + int(0.03 * $dbu)}]
       set high [expr {min([$beam yMax], [$strap yMax]) - int(0.03 * $dbu)}]
-      for {set i 1} {$i < [llength $m6_tracks]} {incr i 2} {
-        if {$i % $stride == 0} {
+      set placed 0
+      foreach column $columns {
+        set x [expr {$m7_origin + $column * $m7_step}]
+        if {$x < [$beam xMin] || $x > [$beam xMax]} {
           continue
         }
-        set y [lindex $m6_tracks $i]
-        if {$y < $low || $y > $high} {
-          continue
+        for {set i 1} {$i < [llength $m6_tracks]} {incr i 2} {
+          set y [lindex $m6_tracks $i]
+          if {$i % $stride == 0 || $y < $low || $y > $high} {
+            continue
+          }
+          odb::dbSBox_create $swire $via56 $x $y STRIPE
+          odb::dbSBox_create $swire $via67 $x $y STRIPE
+          odb::dbSBox_create $swire $via78 $x $y STRIPE
+          incr stacks
+          incr placed
         }
-        odb::dbSBox_create $swire $via56 $x $y STRIPE
-        odb::dbSBox_create $swire $via67 $x $y STRIPE
-        odb::dbSBox_create $swire $via78 $x $y STRIPE
-        incr stacks
+      }
+      if {!$placed} {
+        incr unjoined
+        puts "no stack where the $net_name M5 strap at x [expr {[$strap xMin] / double($dbu)}] to [expr {[$strap xMax] / double($dbu)}] um crosses M8 at y [expr {[$beam yMin] / double($dbu)}] um"
       }
     }
   }
 }
-puts "added $stacks via stacks from M5 to M8"
+puts "added $stacks via stacks from M5 to M8 at $crossings crossings; $thin thin M5 straps in macro channels left without"
+if {$unjoined} {
+  error "$unjoined crossings of M5 and M8 have no via stack"
+}
 
 write_stage 5_pdn
