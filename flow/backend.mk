@@ -1,6 +1,6 @@
 include flow/backend_settings.mk
 
-export $(filter STA_% CTS_% GRT_% DRT_% FINISH_%,$(.VARIABLES))
+export $(filter STA_% CTS_% GRT_% DRT_% ECO_% FINISH_%,$(.VARIABLES))
 
 BACKEND := $(COMMON) $(SCRIPTS)/corners.tcl
 BACKEND_VARS := STA_% SYNTH_MACROS FLOOR_PAD_SITES ROUTE_% $(COMMON_VARS)
@@ -9,24 +9,25 @@ VIEWS := $(B)/views
 FIRST_CORNER := $(firstword $(STA_CORNERS))
 PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: cts groute route finish views cts-checks backend-checks backend-checks-bad
+.PHONY: cts groute route eco finish views cts-checks groute-checks backend-checks backend-checks-bad
 
 cts: $(B)/8_cts.odb
 groute: $(B)/9_groute.odb
 route: $(B)/9_route.odb
+eco: $(B)/10_eco.odb
 finish: $(B)/final.odb
 views: $(foreach corner,$(STA_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).gds
 
 # clock tree
 $(B)/sig/cts: $(B)/7_place.odb $(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
-	$(call sign,$(BACKEND_VARS) CTS_% MACRO_HALO_UM)
+	$(call sign,$(BACKEND_VARS) CTS_% REPAIR_% MACRO_HALO_UM)
 
 $(B)/8_cts.odb: $(B)/sig/cts
 	$(call run,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
 
 # global route and its repair
 $(B)/sig/groute: $(B)/8_cts.odb $(BACKEND) $(SCRIPTS)/route.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
-	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS GRT_%)
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS REPAIR_% GRT_%)
 
 $(B)/9_groute.odb: $(B)/sig/groute
 	$(call run,groute,env ROUTE_STEP=global $(OPENROAD) $(SCRIPTS)/route.tcl)
@@ -38,8 +39,15 @@ $(B)/sig/route: $(B)/9_groute.odb $(BACKEND) $(SCRIPTS)/route.tcl FORCE
 $(B)/9_route.odb: $(B)/sig/route
 	$(call run,route,env ROUTE_STEP=detail openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/route.tcl)
 
+# engineering change on the routed database, timed on extracted wires
+$(B)/sig/eco: $(B)/9_route.odb $(BACKEND) $(SCRIPTS)/eco.tcl $(SDC_FUNC) FORCE
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_% ECO_%)
+
+$(B)/10_eco.odb: $(B)/sig/eco
+	$(call run,eco,openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/eco.tcl)
+
 # fill, database, GDS and picture
-$(B)/sig/finish: $(B)/9_route.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream.py FORCE
+$(B)/sig/finish: $(B)/10_eco.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream.py FORCE
 	$(call sign,FINISH_% SYNTH_MACROS $(COMMON_VARS))
 
 $(B)/final.odb $(B)/final.def $(B)/final.gds $(B)/final.png &: $(B)/sig/finish
@@ -69,14 +77,23 @@ $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).sdc: 
 $(B)/reports/%_rules.json: $(B)/%.odb $(SCRIPTS)/dump_rules.py
 	$(call run,rules_$*,env DUMP_STAGE=$* $(PYTHON_OPENROAD) $(SCRIPTS)/dump_rules.py)
 
+# trunk share estimated from the global route
+groute-checks: $(B)/reports/9_groute_rules.json
+	python3 $(CHECKS)/rules.py --estimate $< $(BACKEND_SETTINGS)
+
+# every check runs and reports, and the target fails at the end if any failed
 backend-checks: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt)
-	python3 $(CHECKS)/rules.py $(B)/reports/final_rules.json $(BACKEND_SETTINGS)
-	python3 $(CHECKS)/slvt.py $(B)/reports/final_rules.json $(BACKEND_SETTINGS)
-	python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt)
+	@status=0; \
+	python3 $(CHECKS)/rules.py $(B)/reports/final_rules.json $(BACKEND_SETTINGS) || status=1; \
+	python3 $(CHECKS)/slvt.py $(B)/reports/final_rules.json $(BACKEND_SETTINGS) || status=1; \
+	python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt) || status=1; \
+	exit $$status
 
 cts-checks: $(B)/reports/8_cts_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/8_cts_latencies_$(corner).txt)
-	python3 $(CHECKS)/slvt.py $(B)/reports/8_cts_rules.json $(BACKEND_SETTINGS)
-	python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(foreach corner,$(STA_CORNERS),$(B)/reports/8_cts_latencies_$(corner).txt)
+	@status=0; \
+	python3 $(CHECKS)/slvt.py $(B)/reports/8_cts_rules.json $(BACKEND_SETTINGS) || status=1; \
+	python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(foreach corner,$(STA_CORNERS),$(B)/reports/8_cts_latencies_$(corner).txt) || status=1; \
+	exit $$status
 
 # every check must fail on a copy of its input with one fault put in
 backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt)
@@ -87,6 +104,8 @@ backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS
 	  then echo "the check passed a layout with a $$fault fault"; exit 1; fi; done
 	@if python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(B)/bad/skew.txt; \
 	then echo "the check passed a skewed tree"; exit 1; fi
+	@if python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(B)/bad/macro_window.txt; \
+	then echo "the check passed a macro clocked after the register mean"; exit 1; fi
 	@echo "every check failed on its faulty input"
 
 # sign-off

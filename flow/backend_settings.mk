@@ -1,12 +1,16 @@
 # timing corners of the back end, named as the kit's Liberty files, slow first
-STA_CORNERS := SS FF
+STA_CORNERS := SS TT FF
 
 # clock tree
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 32
+CTS_CLUSTER_DIAMETER_UM := 70
 CTS_WIRE_LAYER := M5
 CTS_TRUNK_LAYERS := M6-M7
 CTS_TRUNK_SHARE_MIN := 0.95
+# wire below M6 at each trunk pin after detailed routing, run x1
+CTS_TRUNK_PIN_DROP_UM := 0.43
 CTS_SKEW_MAX_PS := 80
 CTS_MACRO_LEAD_PS := 40
 CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_L
@@ -17,8 +21,10 @@ CTS_BRANCH_ROUNDS := 5
 CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 CTS_CONTROL_BALANCE_PS := 10
 CTS_DOMAIN_OFFSET_MAX_PS := 50
-CTS_SETUP_MARGIN_PS := 5
-CTS_HOLD_MARGIN_PS := 5
+# Run x1 lost 18.3 ps of setup and 10.2 ps of hold from global route to
+# extraction, so the tree and global-route repairs aim higher.
+CTS_SETUP_MARGIN_PS := 25
+CTS_HOLD_MARGIN_PS := 15
 
 # global route, with the share of each layer's tracks held back
 GRT_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
@@ -31,6 +37,10 @@ GRT_CONGESTION_ITERATIONS := 100
 # what remains to the ECO stage or to the pending list.
 DRT_END_ITERATION := 10
 DRT_THREADS := 14
+
+# engineering change on the routed database, timed on extracted wires
+ECO_SETUP_MARGIN_PS := 5
+ECO_HOLD_MARGIN_PS := 5
 
 # fill and GDS; the kit has no layout of its SRAM and register file macros
 FINISH_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

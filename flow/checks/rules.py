@@ -108,9 +108,37 @@ def reserved_tracks(facts, settings):
                         + (f"; e.g. {'; '.join(examples)}" if examples else ""))
 
 
+def trunk_estimate(facts, settings):
+    """Trunk share before detailed routing, from the global-route guides and a
+    wire length below M6 for each pin of the trunk."""
+    upper = {"M6", "M7"}
+    drop = float(settings["CTS_TRUNK_PIN_DROP_UM"])
+    above = below = 0.0
+    pins = nets = 0
+    for net in facts["clock_nets"].values():
+        if net["sinks"]:
+            continue
+        if not net["guide_lengths"]:
+            sys.exit(f"trunk estimate: a trunk net has no global route guide")
+        nets += 1
+        pins += net["pins"]
+        for layer, length in net["guide_lengths"].items():
+            if layer in upper:
+                above += length
+            else:
+                below += length
+    total = above + below + pins * drop
+    print(f"trunk estimate at {facts['stage']}: {100 * above / total:.2f}% on M6 and M7 "
+          f"({nets} nets, {above:.1f} um of guides on M6 and M7, {below:.1f} um below, "
+          f"{pins} pins at {drop} um each)")
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--estimate":
+        trunk_estimate(json.load(open(sys.argv[2])), read_settings(sys.argv[3:]))
+        return
     if len(sys.argv) < 3:
-        sys.exit("usage: rules.py FACTS_JSON SETTINGS...")
+        sys.exit("usage: rules.py [--estimate] FACTS_JSON SETTINGS...")
     facts = json.load(open(sys.argv[1]))
     settings = read_settings(sys.argv[2:])
     failures = 0

@@ -75,9 +75,13 @@ def main():
                 spread = max(every) - min(every)
                 lines.append(f"{corner}: macros {min(offsets):+.1f} to {max(offsets):+.1f} ps from the register mean "
                              f"({len(macros)} clock pins), spread with macros {spread:.1f} ps")
+                lines.append(f"{corner}: macro window {-lead:.0f} to 0 ps from the register mean")
                 early = [pin for late, pin in macros if late - mean < -lead]
                 if early:
                     failures.append(f"{corner}: {len(early)} macro clock pins more than {lead:.0f} ps ahead, e.g. {early[:2]}")
+                late_pins = [f"{pin} {late - mean:+.1f} ps" for late, pin in macros if late > mean]
+                if late_pins:
+                    failures.append(f"{corner}: {len(late_pins)} macro clock pins after the register mean, e.g. {late_pins[:2]}")
                 if spread > skew_max:
                     failures.append(f"{corner}: spread with macros {spread:.1f} ps exceeds {skew_max:.0f} ps")
             else:

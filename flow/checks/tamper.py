@@ -69,6 +69,20 @@ def main():
     with open(f"{folder}/skew.txt", "w") as out:
         out.write("\n".join(lines) + "\n")
 
+    # one macro clocked 10 ps after the register mean
+    lines = open(latency_path).read().splitlines()
+    registers = [float(line.split()[4]) for line in lines
+                 if line.split()[0] == "clk" and line.split()[2] == "register"]
+    mean = sum(registers) / len(registers)
+    for index, line in enumerate(lines):
+        port, corner, kind, pin, late, early = line.split()
+        if port == "clk" and kind == "macro":
+            shift = mean + 10 - float(late)
+            lines[index] = f"{port} {corner} {kind} {pin} {float(late) + shift:.2f} {float(early) + shift:.2f}"
+            break
+    with open(f"{folder}/macro_window.txt", "w") as out:
+        out.write("\n".join(lines) + "\n")
+
 
 if __name__ == "__main__":
     main()

@@ -44,12 +44,15 @@ foreach inst [$block getInsts] {
 puts "macro clock pins off the tree: [llength $macro_pins]"
 
 # clock trees
-# The builder's own sink clusters gave less skew at SS on this block than fixed
-# ones (89 against 114 ps for 12 sinks within 25 um).
+# Every leaf buffer's input is a pin of the trunk, and each pin costs about
+# 0.4 um of wire below M6 (run x1: 2,567 pins on 392 trunk nets, about 970 of
+# them leaf-level loads). Larger clusters give fewer leaf buffers and levels.
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
@@ -78,10 +81,18 @@ proc register_pins {port} {
 proc mean_latency {pins} {
   set corner [lindex $::corners 0]
   set total 0.0
+  set count 0
   foreach pin $pins {
-    set total [expr {$total + [lindex [clock_arrival $pin $corner] 0]}]
+    set late [lindex [clock_arrival $pin $corner] 0]
+    if {$late ne ""} {
+      set total [expr {$total + $late}]
+      incr count
+    }
   }
-  return [expr {$total / [llength $pins]}]
+  if {!$count} {
+    error "no clock arrival at any of [llength $pins] pins, e.g. [get_full_name [lindex $pins 0]]"
+  }
+  return [expr {$total / $count}]
 }
 
 proc register_mean {port} {
@@ -188,6 +199,7 @@ proc hang_branches {label branches pending} {
     }
     set ::register_mean [register_mean clk]
     source_arrivals
+    set branches [partner_goals $branches]
     set pending {}
     set back {}
     set total 0.0
@@ -230,11 +242,66 @@ proc hang_branches {label branches pending} {
   return $branches
 }
 
+# A branch with partners aims at their mean arrival, inside its window.
+proc partner_goals {branches} {
+  dict for {name branch} $branches {
+    if {[dict exists $branch partners]} {
+      set goal [expr {[mean_latency [dict get $branch partners]] - $::register_mean}]
+      dict set branches $name goal $goal
+      dict set branches $name low [expr {$goal - $::window}]
+      dict set branches $name high [expr {$goal + $::window}]
+    }
+  }
+  return $branches
+}
+
+# registers outside a group that launch into it or capture from it
+proc partner_pins {pins} {
+  set group {}
+  set data {}
+  set outputs {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    dict set group [get_full_name $cell] 1
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] eq "D"} {
+        lappend data $input
+      }
+    }
+    lappend outputs {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+  }
+  set partners {}
+  set ends {}
+  if {[llength $data]} {
+    lappend ends {*}[get_fanin -to $data -startpoints_only -flat -only_cells]
+  }
+  if {[llength $outputs]} {
+    lappend ends {*}[get_fanout -from $outputs -endpoints_only -flat -only_cells]
+  }
+  foreach cell $ends {
+    set name [get_full_name $cell]
+    if {![dict exists $group $name] && [dict exists $::clock_pin_of $name]} {
+      dict set partners $name 1
+    }
+  }
+  set result {}
+  foreach name [dict keys $partners] {
+    lappend result [dict get $::clock_pin_of $name]
+  }
+  return $result
+}
+
 # gated branches
 # The tree builder balances the registers behind clock gates against the
-# others only coarsely, so a gate whose registers miss the register mean gets
-# its clock from another source.
+# others only coarsely. A gate whose registers miss the mean of their partners
+# (the registers that launch into them or capture from them) gets its clock
+# from another source, because a gate balanced to the register mean alone left
+# paths 57 ps short on run x1.
 set window $::env(CTS_GATE_WINDOW_PS)
+set clock_pin_of {}
+foreach pin [register_pins clk] {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
 set by_pin {}
 foreach pin [register_pins clk] {
   dict set by_pin [sta::sta_to_db_pin $pin] $pin
@@ -256,8 +323,17 @@ foreach inst [$block getInsts] {
   if {[llength $pins] && [dict exists $ungated [[$inst findITerm CLK] getNet]]} {
     dict set gates [$inst getName] [dict create input [$inst findITerm CLK] pins $pins \
       goal 0.0 low [expr {-$window}] high $window delay 0.0 tried [list [[$inst findITerm CLK] getNet]]]
+    set partners [partner_pins $pins]
+    if {[llength $partners]} {
+      dict set gates [$inst getName] partners $partners
+    }
   }
 }
+set paired 0
+dict for {name gate} $gates {
+  incr paired [dict exists $gate partners]
+}
+puts "gated branches: [dict size $gates], $paired with partners"
 set register_mean [register_mean clk]
 source_arrivals
 set gates [hang_branches "gated branches" $gates {}]
@@ -349,13 +425,31 @@ for {set step 0} {$step < 3} {incr step} {
   puts "macro clock buffers resized: $resized"
 }
 
+# Each branch's offset from the register mean and, for a gate, the offset of
+# its partners' mean from its own and the widest offset to any one partner.
 set report [open $build/reports/cts_branches.txt w]
+set worst_mean 0.0
+set worst_pair 0.0
 foreach {kind branches} [list gate $gates macro $macros] {
   dict for {name branch} $branches {
-    puts $report [format "%-6s %-48s %-36s %+6.1f ps" $kind $name [[[dict get $branch input] getNet] getName] \
-      [expr {[mean_latency [dict get $branch pins]] - $register_mean}]]
+    set own [mean_latency [dict get $branch pins]]
+    set line [format "%-6s %-48s %-36s %+6.1f ps" $kind $name [[[dict get $branch input] getNet] getName] \
+      [expr {$own - $register_mean}]]
+    if {[dict exists $branch partners]} {
+      set offsets {}
+      foreach pin [dict get $branch partners] {
+        lappend offsets [expr {[lindex [clock_arrival $pin [lindex $corners 0]] 0] - $own}]
+      }
+      set mean_offset [expr {[mean_latency [dict get $branch partners]] - $own}]
+      set pair [expr {max(abs([tcl::mathfunc::min {*}$offsets]), abs([tcl::mathfunc::max {*}$offsets]))}]
+      set worst_mean [expr {max($worst_mean, abs($mean_offset))}]
+      set worst_pair [expr {max($worst_pair, $pair)}]
+      append line [format "  partners %d, their mean %+6.1f ps, widest %6.1f ps" [llength $offsets] $mean_offset $pair]
+    }
+    puts $report $line
   }
 }
+puts $report [format "gated against partners: worst mean offset %.1f ps, widest single offset %.1f ps" $worst_mean $worst_pair]
 close $report
 
 # control tree
@@ -397,7 +491,10 @@ set summary $build/reports/cts_summary.txt
 file delete $summary
 report_corners $summary "tree built"
 
-# repair at both corners
+# repair at every corner
+estimate_parasitics -placement
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+report_corners $summary "design repaired"
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100
 report_corners $summary "setup repaired"
 repair_hold $::env(CTS_HOLD_MARGIN_PS)

@@ -88,7 +88,14 @@ for port in ("clk", "axil_clk"):
                     frontier.append(output.getNet())
             else:
                 sinks += 1
-        clock_nets[net.getName()] = {"clock": port, "sinks": sinks, "lengths": {}}
+        guides = {}
+        for guide in net.getGuides():
+            rect = guide.getBox()
+            layer = guide.getLayer().getName()
+            length = um(max(rect.dx(), rect.dy()) - min(rect.dx(), rect.dy()))
+            guides[layer] = round(guides.get(layer, 0.0) + length, 4)
+        clock_nets[net.getName()] = {"clock": port, "sinks": sinks, "lengths": {}, "guide_lengths": guides,
+                                     "pins": len(net.getITerms()) + len(net.getBTerms())}
 
 
 # routed shapes: (net, kind, layer, box) for every wire segment and via metal,

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/9_route.odb
+read_db $build/10_eco.odb
 
 # fill
 filler_placement $::env(FINISH_FILL_CELLS)

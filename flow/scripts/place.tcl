@@ -18,6 +18,20 @@ foreach iterm [$tie_net getITerms] {
 odb::dbInst_destroy [$block findInst scan_tie]
 odb::dbNet_destroy $tie_net
 
+# Synthesis buffers drive up to ten loads each over wires it could not see,
+# and run x1 signed off with slew misses on such nets, so placement starts
+# without them and repair_design buffers by distance instead.
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend buffers [$inst getName]
+  }
+}
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+puts "synthesis buffers removed: [llength $buffers]"
+
 # feedthrough registers
 # Each stage sits in its 12 um column at its bit's pin height and is held there
 # through global placement. A row takes bits in four staggered slots.
@@ -55,7 +69,7 @@ source [file join [file dirname [info script]] stitch.tcl]
 buffer_ports
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -44,10 +44,29 @@ if {$::env(ROUTE_STEP) eq "global"} {
     error "global route left overflow: $message"
   }
 
+  # Legalization after each repair moved clock buffers on run x1, and the
+  # incremental route that follows put their trunk nets on M4 and M5, outside
+  # the clock layer range. So the clock tree's cells stay where they are.
+  set clock_cells {}
+  foreach port {clk axil_clk} {
+    dict for {net loads} [clock_nets $port] {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[clock_tree_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+          dict set clock_cells [$inst getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $clock_cells] {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  puts "clock tree cells held in place: [dict size $clock_cells]"
+
   # repair with routed parasitics
   estimate_parasitics -global_routing
   report_corners $summary "routed"
-  repair_design
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
@@ -60,6 +79,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_placement -verbose
   estimate_parasitics -global_routing
   report_corners $summary "repaired"
+
+  foreach name [dict keys $clock_cells] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
 
   set out [open $summary a]
   puts $out "cells added [expr {[llength [$block getInsts]] - $cells_before}]"
