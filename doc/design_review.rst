@@ -176,3 +176,220 @@ in ``runs/``.
        not restarted by a replacement, and is 128 cycles (about 3,969 steps
        per 1,000 cycles).
      - ``test=cache_workload`` prints its steps per 1,000 cycles
+
+Interface read
+--------------
+
+The interface document was read in full as a chip verification engineer
+would read it, as the basis for the chip's own testbench and assertions, by a
+reader who had no part in writing it. The specification and every RTL file in
+the design's file list were read only to check what the interface states, and
+the scan chain report and the routed netlist of run x1 were read for the test
+ports. A scratch testbench outside the repository was run on the RTL with
+Verilator 5.046 and, for the reset order, with Icarus Verilog 13.0, because
+Verilator is 2-state. It covered the register map, the AXI4-Lite responses,
+the pin-level reset latency of the core domain, the drain window, a row
+response at its request's own edge, ``scan_en`` in functional operation and
+the order of the two resets. It answered row requests with degree 0 entries
+only, so the column ports, rejection sampling, the cache and the
+control-domain reset latency were not exercised. Nothing was run on a
+netlist, and no scan pattern was simulated.
+
+The read found 28 gaps (I1 to I28) and six contradictions between the
+documents and the RTL (I29 to I34). The RTL is frozen, so each gap was closed
+in ``doc/interface.rst`` from what the RTL does, with the rule that the
+integrator must follow. Where the RTL and the specification disagree, the
+finding stays open until a change with its own reason and run.
+
+For the fix, the edge counts and register values that the interface states
+were run again on the RTL in a scratch testbench (Verilator 5.046, and Icarus
+Verilog 13.0 for the reset order and the unknown outputs at power-up). That
+run also covered the control-domain reset latency, walks over degree 1
+entries with both ports answering at the request's own edge, cache hits, the
+step time at read latencies of 20 and 60 cycles, ``CONTROL.enable`` cleared
+under traffic, ``WALKER_LIMIT`` at 0 and a waiting invalidate dropped by a
+control reset. The latencies of ``ROW_READS`` and ``COLUMN_READS``, the
+AXI4-Lite ready timing after a response and an invalidate written during a
+core reset were taken from the RTL without a run. Rejection sampling and the
+parity error path were not run, and nothing was run on a netlist. In the x1
+netlist all 1,152 feedthrough flops were found on the chains by
+connectivity, each with its scan input driven by another scan flop or a
+``scan_in`` pin. Docutils 0.19 reports no message on ``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 44 34
+
+   * - Id
+     - Section
+     - Finding
+     - Disposition
+   * - I1
+     - Registers
+     - ``STATUS`` had no reset value, and ``idle`` can read 1 while
+       ``draining`` is 1.
+     - Fixed. The values during and after a core reset are given.
+   * - I2
+     - Registers
+     - The reset that applies to each register was not named.
+     - Fixed. The map names the control or core reset for each register.
+   * - I3
+     - Registers, Control slave
+     - Reserved bits, partial strobes, the byte merge of ``WALKER_LIMIT`` and
+       the absence of read side effects were not stated.
+     - Fixed.
+   * - I4
+     - Control slave
+     - The decoded addresses, writes to read-only registers, the full pin
+       list and the absent ``AWPROT`` and ``ARPROT`` were missing.
+     - Fixed.
+   * - I5
+     - Outcomes, Control slave
+     - A read and a write "together" and the read and write latencies were
+       undefined.
+     - Fixed. Both are given in ``axil_clk`` edges.
+   * - I6
+     - Registers
+     - A write of 0 to ``CONTROL.invalidate``, the stopped query stream and a
+       control reset during a pending invalidate were not described.
+     - Fixed.
+   * - I7
+     - Registers
+     - ``STATUS.idle`` left out the path stream's output and skid registers
+       and the three-cycle filter.
+     - Fixed.
+   * - I8
+     - Registers, Outcomes
+     - What each counter counts at the pins, and its latency, were missing.
+     - Fixed. A counter table gives the events and latencies.
+   * - I9
+     - Registers
+     - Parity errors cannot be provoked from the pins, and a bad word counts
+       at every lookup.
+     - Fixed.
+   * - I10
+     - Outcomes
+     - The 64-bit seed has no atomic update, and when the core copy loads was
+       not visible.
+     - Fixed. Software changes ``SEED_*`` and ``RETRY_LIMIT`` only with
+       ``enable`` clear and ``idle`` set.
+   * - I11
+     - Registers
+     - Queries taken after ``enable`` clears, a limit below the live count
+       and a limit of 0 were not described.
+     - Fixed.
+   * - I12
+     - Ports, Outcomes
+     - No pin-level reset latency, pulse width or clock requirement was
+       given.
+     - Fixed. Edge counts are given for both domains.
+   * - I13
+     - Memory side requirements
+     - The 1,024-cycle response deadline had no reference point.
+     - Fixed. The deadline is edge 1,025 after ``rst_n`` rises (see I32).
+   * - I14
+     - Ports
+     - No power-up order of the two resets was given.
+     - Open. The interface requires ``axil_rst_n`` to stay low until
+       ``rst_n`` has been low for three ``clk`` edges. The RTL leaves the
+       sticky bits uncleared in four-state simulation when the order is not
+       kept.
+   * - I15
+     - Introduction, Outcomes
+     - The block's own reset breaks the hold rule, and the lost records and
+       queries were not stated.
+     - Fixed.
+   * - I16
+     - Outcomes
+     - Each port's behaviour while the other domain is in reset was missing.
+     - Fixed. A table gives each port in both resets.
+   * - I17
+     - Memory ports
+     - The column response pins, ``TAGS`` and responses on tags at or above
+       ``TAGS`` were missing.
+     - Fixed.
+   * - I18
+     - Memory side requirements
+     - A response at its request's edge, the block's tag guarantees and the
+       one-response rule were not stated.
+     - Fixed.
+   * - I19
+     - Memory side requirements, Outcomes
+     - Both ``rsp_ready`` outputs can stay low while ``m_path_tready`` is
+       low, and no bound on the time to ``idle`` was given.
+     - Fixed. The uncontended step time is given, and the absence of a fixed
+       bound is stated.
+   * - I20
+     - Query stream, Path stream, Memory ports
+     - The stream and memory data formats were missing.
+     - Fixed. The format tables are given.
+   * - I21
+     - Path stream
+     - The meaning of ``tlast``, the absent sideband signals, slots, step
+       order and tag uniqueness were not stated.
+     - Fixed.
+   * - I22
+     - Feedthrough
+     - The data claim failed in scan shift, and ``ft_out`` is unknown after
+       power-up.
+     - Fixed.
+   * - I23
+     - Ports
+     - No modes table, chain figures or capture mode was given.
+     - Fixed. No capture mode is defined, and the document says so.
+   * - I24
+     - Ports
+     - ``scan_en`` at 0 outside test was not required.
+     - Open. The interface now requires it, but the RTL lets ``scan_en``
+       enable every clock gate in functional operation.
+   * - I25
+     - Ports
+     - ``test_mode`` acts between clock edges.
+     - Fixed. ``test_mode`` must be static, and test mode is left with both
+       resets held.
+   * - I26
+     - Ports
+     - The exact 2:1 clock ratio and the edge relation were not stated.
+     - Fixed.
+   * - I27
+     - Outcomes
+     - Most rows were internal, pin-visible cases were missing, and a set
+       meeting a sticky-bit clear was unclear.
+     - Fixed. The table lists only pin-visible cases.
+   * - I28
+     - Ports, Control slave, Registers
+     - Three tables did not parse.
+     - Fixed. The specification's Parameters and Memories tables still fail
+       to parse, which lies outside this change.
+   * - I29
+     - Registers
+     - ``WALKER_LIMIT`` resets to 256 and is capped at 256 for any ``TAGS``,
+       against 2 x ``TAGS`` in the specification.
+     - Open. The RTL is frozen. The interface requires software to write a
+       limit of at most 2 x ``TAGS`` when ``TAGS`` is below 128.
+   * - I30
+     - Introduction
+     - Valid and ready outputs are gated by the synchronized reset, and
+       handshake inputs drive enables, against every port registered next to
+       its pin in the specification.
+     - Open. The interface describes the RTL.
+   * - I31
+     - Ports
+     - ``test_mode`` changes the resets between clock edges, against every
+       handshake changing only after an edge in the specification.
+     - Open. The interface requires ``test_mode`` to be static.
+   * - I32
+     - Resets
+     - The last response dropped uncounted is at edge 1,025 after ``rst_n``
+       rises, the 1,023rd after the synchronized reset ends, against 1,024
+       cycles in the specification.
+     - Open. The interface gives the deadline in pin edges.
+   * - I33
+     - Registers
+     - ``STATUS.idle`` also covers the path stream's registers and a
+       three-cycle filter, and the specification does not define it.
+     - Fixed.
+   * - I34
+     - Feedthrough
+     - The feedthrough flops are scan flops, against data in every mode.
+     - Fixed. The interface describes scan shift.
