@@ -393,3 +393,97 @@ connectivity, each with its scan input driven by another scan flop or a
      - Feedthrough
      - The feedthrough flops are scan flops, against data in every mode.
      - Fixed. The interface describes scan shift.
+
+Floorplan and power grid of the closure run
+-------------------------------------------
+
+The floorplan and grid planned for the closure run (the Floorplan and Power
+sections of the specification, and the floorplan, macro and grid scripts as
+committed in b40d550) were read against the requirements and the kit's
+technology LEF before the run by a reader who had no part in the change. The
+databases of run y1 (floorplan to placement) and x1 were opened read-only,
+each placement was routed globally in memory to compare routing resources,
+and the drop arithmetic of the Power section was evaluated for each macro. No
+drop analysis, detailed route, pin access step or DRC was run for the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 50 37
+
+   * - Id
+     - Severity
+     - Finding
+     - Disposition
+   * - G1
+     - high
+     - The macros at a lane boundary stood 4.448 to 4.600 um apart and pairs
+       inside a lane 4.168 um, because each position was snapped away from its
+       neighbour. Strips of rows remained at the boundaries, with 98 logic
+       cells after placement, fed by 0.024 um straps that pdngen adds there
+       and that no stack joins to M8.
+     - Fixed for run y2: every position is snapped towards its neighbour
+       (gaps 3.58 to 3.74 um, no rows), and the grid stage stops on any strap
+       of minimum width. Run y1 keeps the strips.
+   * - G2
+     - medium
+     - Seven of the 16 register files are crossed by one strap of each net
+       only, and hold the worst nodes of the estimate at placement (0.95% VDD,
+       0.87% VSS on y1).
+     - Open. The estimate stays well inside 2%; the drop is judged again after
+       the tree and global route, and at sign-off.
+   * - G3
+     - low
+     - The arithmetic of the Power section is a bound (27.9 mV against x1's
+       15.3 mV at sign-off) and the section did not quote the estimate.
+     - Fixed in the specification.
+   * - G4
+     - medium
+     - The wider M5 straps widened the M2-to-M5 via landings on M3 from about
+       0.09 to 0.198 um at 21,038 crossings, and the global route of y1 counted
+       3.8% less M3 resource than x1's.
+     - Fixed for run y2: two columns of cuts (M3 landings 0.054 um, M4
+       0.080 um).
+   * - G5
+     - medium
+     - An outer store's 210 pins face the back of the inner macro across a gap
+       with 70 free M5 tracks, against 97 to 119 in x1's channels. Pin access
+       is not shown by a global route.
+     - Open. The first detailed route shows the access; no pin access step
+       is run before it.
+   * - G6
+     - low
+     - The grid stage does not count the straps joined to each macro; one
+       strap over lane 3's cache data SRAM gets none of its vias (PDN-0110).
+     - Open. That macro keeps three other straps per net.
+   * - G7
+     - low
+     - The M6 and M7 landings of the M5-to-M8 stacks are below the layers'
+       minimum area (0.00173 against 0.0021875 um2), as on x1, whose DRC
+       passed at sign-off.
+     - Open. Sign-off's DRC judges them.
+   * - G8
+     - low
+     - More M5 edge pins lie under the wider straps and must jog (south 173,
+       north 71, against 130 and 54 on x1).
+     - Open. The detailed route shows the jogs.
+   * - G9
+     - low
+     - Figures in the text were off (44 stripes of each net, not 45; 56% of
+       the resistance, not half; 2.6 uA per um2 of core outside the macros;
+       the outline 1.9994:1).
+     - Fixed in the specification.
+   * - G10
+     - note
+     - The chosen widths and spacings meet the kit's rules that were read.
+     - None.
+   * - G11
+     - note
+     - The reserved tracks and the feedthrough are as on x1; the stacks take
+       the same 348 M6 tracks, none of them reserved.
+     - None.
+   * - G12
+     - note
+     - Snapping the width down to whole groups of four M7 tracks is the
+       smallest change that aligns abutted copies (44,411 um2), but the
+       integration chapter still gives x1's 298.08 um.
+     - Open until the release run, whose figures replace x1's there.

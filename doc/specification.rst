@@ -17,13 +17,13 @@ The column array holds one 128-bit entry per edge.
 Parameters
 ----------
 
-============== ======= ==========================================================
-Name           Value   Meaning
-============== ======= ==========================================================
-``LANES``      4       lanes, fixed
-``TAGS``       128     read tags per memory port (64 to 128 accepted)
-``WALKER_LIMIT`` 256   default and largest admission limit per lane, 2 x ``TAGS``
-============== ======= ==========================================================
+================ ======= ==========================================================
+Name             Value   Meaning
+================ ======= ==========================================================
+``LANES``        4       lanes, fixed
+``TAGS``         128     read tags per memory port (64 to 128 accepted)
+``WALKER_LIMIT`` 256     default and largest admission limit per lane, 2 x ``TAGS``
+================ ======= ==========================================================
 
 Data formats
 ------------
@@ -274,15 +274,15 @@ is an estimate. The project keeps its own simulation models of the three
 macros with the LEF's pins, because the kit ships no correct model of
 ``fakeregfile_128x64`` and its other models OR each write into the old word.
 
-================== ===================== ================= ======== =======
-Use                Macro                 Size (um)         Per lane Total
-================== ===================== ================= ======== =======
-cache data         ``fakeram_256x64``    16.72 x 42.00 1RW 1        4
-cache tags         ``fakeram7_256x34``   8.93 x 42.00 1RW  1        4
-row state          ``fakeregfile_128x64`` 8.36 x 33.60 1R1W 1       4
-column state       ``fakeregfile_128x64``                  2        8
-path buffer        ``fakeregfile_128x64``                  1        4
-================== ===================== ================= ======== =======
+================== ====================== ================== ======== =======
+Use                Macro                  Size (um)          Per lane Total
+================== ====================== ================== ======== =======
+cache data         ``fakeram_256x64``     16.72 x 42.00 1RW  1        4
+cache tags         ``fakeram7_256x34``    8.93 x 42.00 1RW   1        4
+row state          ``fakeregfile_128x64`` 8.36 x 33.60 1R1W  1        4
+column state       ``fakeregfile_128x64``                    2        8
+path buffer        ``fakeregfile_128x64``                    1        4
+================== ====================== ================== ======== =======
 
 All macro pins are on the macro's left edge on M4, which faces the lane's
 logic. The macros block M1 to M4.
@@ -388,7 +388,8 @@ port). Pools of 64 tags would save about half of the pools' cells, some
 Floorplan
 ---------
 
-The outline is 2:1 with the long edges north and south. The core is sized
+The outline is 2:1 with the long edges north and south (1.9994:1 once the
+width is snapped, see below). The core is sized
 so that cells and macros fill 48% of it at the start of placement. The
 plan's estimate was about 8,400 um2 of cells, 600 um2 of padding and
 8,800 um2 of macros, a core of about 272 x 136 um; the synthesized netlist
@@ -531,17 +532,17 @@ The grid is sized from the current of each rail at 0.70 V and the 2% budget
 (14 mV), aiming at about 1.6% (11 mV) so that routing and the final cell
 count leave room. Run x1's workload drew 216.7 mW, or 310 mA a rail, of
 which the macros drew 152 mW (their Liberty power plus the estimate above)
-and the logic 65 mW, about 2.6 uA per um2 of logic area. A register-file
-macro draws about 10 mA through its 45 M4 supply stripes and is the
+and the logic 65 mW, about 2.6 uA per um2 of the core outside the macros. A register-file
+macro draws about 10 mA through its 44 M4 supply stripes of each net and is the
 heaviest load on the grid.
 
 ================ ========= ========= =========================================
 Layer            Width     Pitch     Reason
 ================ ========= ========= =========================================
 M1, M2 rails     0.018 um  0.54 um   cell rows; under 0.5 mV between straps
-M5 straps        0.216 um  5.376 um  2.1 ohm/um, half the resistance of the
-                                     0.12 um of run x1; covers two free M7
-                                     tracks for the via stacks
+M5 straps        0.216 um  5.376 um  2.1 ohm/um, 56% of the resistance of
+                                     the 0.12 um of run x1; covers two free
+                                     M7 tracks for the via stacks
 M8 straps        0.8 um    5.12 um   halves the M5 span between stacks
                                      against run x1's 10.24 um, with the same
                                      share of M6 tracks under the straps
@@ -557,6 +558,11 @@ M5 segment between stacks then drops about 1 mV, the stacks at one crossing
 about 1.8 mV, the M4 stripes and their vias to M5 about 2 mV and M8 with its
 vias to M9 about 1.5 mV, some 6 mV (0.9%) in all. A register file crossed by
 one VDD strap only doubles most of these, near 1.7%. In the logic bands the
-drop stays under 0.5%. The flow estimates the drop of every stage from
-placement on with the workload's power of run x1 by instance and the macro
-estimates above (``make ir``).
+drop stays under 0.5%. These sums are a bound: on run x1's grid the same
+arithmetic gives 27.9 mV at the worst register file, where sign-off found
+15.3 mV. The flow estimates the drop of any stage with the workload's power
+of run x1 by instance and the macro estimates above (``make ir``). On run
+x1's final database the estimate gives 3.35% on VDD and 2.19% on VSS at the
+sign-off's worst nodes (sign-off: 3.43% and 2.19%). The vias from the M2
+rails to M5 take two columns of cuts, so that their M3 and M4 landings stay
+narrow on the cells' pin-access layers.

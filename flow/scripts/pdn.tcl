@@ -37,7 +37,10 @@ add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH_UM) -spacing $::e
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH_UM) -spacing $::env(PDN_M9_WIDTH_UM) \
   -pitch $::env(PDN_M9_PITCH_UM) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Two columns of cuts keep the M3 and M4 landings under the wide M5 straps as
+# narrow as those of run x1's 0.12 um straps, because M3 is the cells' main
+# pin-access layer. These stacks carry a few microamperes each.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 # wider via arrays between M8 and M9 break the cut spacing rule
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -52,8 +55,8 @@ pdngen
 # the free M7 tracks inside the M5 strap, two tracks apart, and on every other
 # M6 track inside the M8 strap. M6 and M7 carry nothing else of the grid, so
 # every reserved track stays clear. A strap that crosses M8 of its net without
-# a stack stops the stage. pdngen adds straps of minimum width in the channels
-# between macros, where no cell stands, and those are too narrow for a stack.
+# a stack stops the stage, and so does a strap of minimum width, which pdngen
+# adds only where rows remain between macros.
 set via56 [$tech findVia VIA56]
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
@@ -129,9 +132,12 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "added $stacks via stacks from M5 to M8 at $crossings crossings; $thin thin M5 straps in macro channels left without"
+puts "added $stacks via stacks from M5 to M8 at $crossings crossings"
 if {$unjoined} {
   error "$unjoined crossings of M5 and M8 have no via stack"
+}
+if {$thin} {
+  error "$thin M5 straps of minimum width, which pdngen adds in a channel with rows between macros"
 }
 
 write_stage 5_pdn
