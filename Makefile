@@ -134,19 +134,36 @@ clean:
 # clock tree, routing, finish, views and their checks
 include flow/backend.mk
 
+# hand-off views and their checks
+include flow/views.mk
+
 # own simulation checks
 include flow/checks.mk
 
 # continuous integration
 SIGNOFF := signoff run signoff/rwe.toml
-.PHONY: ci ci-function ci-early model
+.PHONY: ci ci-parts ci-function ci-early ci-reset model
+
+# The parts run side by side in CI_JOBS jobs of at most CI_THREADS threads, 8 in
+# all. THREADS is part of every stage's signature, so a ci in a tree built on
+# another thread count reruns the flow.
+CI_JOBS := 4
+CI_THREADS := 2
+ci:
+	$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going THREADS=$(CI_THREADS) ci-parts
+
+ci-parts: ci-function ci-flow ci-early ci-reset
+
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 
 ci-early: $(B)/7_place.odb
-	$(SIGNOFF) --early $(B)/7_place.odb -j 8 --out build/signoff/ci-early
+	$(SIGNOFF) --early $(B)/7_place.odb -j $(THREADS) --out build/signoff/ci-early
 
-ci: ci-function ci-flow ci-early reset-sim
+# reset-sim reads the synthesized netlist without depending on it, so here it
+# waits for synthesis
+ci-reset: $(B)/1_synth.v
+	$(MAKE) --no-print-directory reset-sim
 
 # protocol and lane models, outside CI
 include model/model.mk

@@ -9,14 +9,13 @@ VIEWS := $(B)/views
 FIRST_CORNER := $(firstword $(STA_CORNERS))
 PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: cts groute route eco finish views cts-checks groute-checks backend-checks backend-checks-bad
+.PHONY: cts groute route eco finish cts-checks groute-checks backend-checks backend-checks-bad
 
 cts: $(B)/8_cts.odb
 groute: $(B)/9_groute.odb
 route: $(B)/9_route.odb
 eco: $(B)/10_eco.odb
 finish: $(B)/final.odb
-views: $(foreach corner,$(STA_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).gds
 
 # clock tree
 $(B)/sig/cts: $(B)/7_place.odb $(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
@@ -53,16 +52,7 @@ $(B)/sig/finish: $(B)/10_eco.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stre
 $(B)/final.odb $(B)/final.def $(B)/final.gds $(B)/final.png &: $(B)/sig/finish
 	$(call run,finish,$(OPENROAD) $(SCRIPTS)/finish.tcl)
 
-# hand-off views, one session a corner; the first corner's also writes the
-# netlist, the abstract and the SDC
-$(VIEWS)/$(DESIGN_TOP).gds: $(B)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
 define corner_rules
-$(VIEWS)/$(DESIGN_TOP)_$(1).lib $(VIEWS)/$(DESIGN_TOP)_$(1).spef &: $(B)/final.odb $(BACKEND) $(SCRIPTS)/views.tcl $(SDC_FUNC)
-	$$(call run,views_$(1),env VIEWS_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/views.tcl)
-
 $(B)/reports/final_latencies_$(1).txt: $(VIEWS)/$(DESIGN_TOP)_$(1).spef $(SCRIPTS)/timing.tcl
 	$$(call run,timing_final_$(1),env TIMING_STAGE=final TIMING_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/timing.tcl)
 
@@ -70,8 +60,6 @@ $(B)/reports/8_cts_latencies_$(1).txt: $(B)/8_cts.odb $(BACKEND) $(SCRIPTS)/timi
 	$$(call run,timing_cts_$(1),env TIMING_STAGE=8_cts TIMING_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/timing.tcl)
 endef
 $(foreach corner,$(STA_CORNERS),$(eval $(call corner_rules,$(corner))))
-
-$(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).sdc: $(VIEWS)/$(DESIGN_TOP)_$(FIRST_CORNER).lib
 
 # rule figures, SLVT share and clock skew
 $(B)/reports/%_rules.json: $(B)/%.odb $(SCRIPTS)/dump_rules.py
@@ -112,7 +100,7 @@ backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS
 # The own checks run beside the command, each whatever the others give. A
 # miss of either kind must stand in signoff/pending, an own check's under its
 # target's name.
-OWN_CHECKS := checks backend-checks backend-checks-bad sim-checks sim-checks-bad
+OWN_CHECKS := checks backend-checks backend-checks-bad sim-checks sim-checks-bad views-checks views-checks-bad
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 
 .PHONY: signoff own-checks
