@@ -64,21 +64,21 @@ set channel $::env(MACRO_CHANNEL_UM)
 # edge (the left edge in R0) faces the lane's logic in the middle. The outer macro
 # of a side faces the back of the inner one across a channel of two halos, so
 # no row and no cell lies between macros: cells there had the worst supply
-# drop on run x1, and the pins are reached from M4 and M5. Each position is
-# snapped towards its neighbour, so that no gap exceeds the channel and leaves
-# a strip of rows.
+# drop on run x1, and the pins are reached from M4 and M5. Positions snap to
+# the M5 pitch away from the neighbour, so that each gap lies within 0.1 um
+# above the channel and leaves no strip of rows.
 proc place_row {lane west east y_of} {
   set left [expr {$::core_x1 + $::column + $lane * $::slice}]
   set right [expr {$left + $::slice}]
   set x [expr {$left + $::channel / 2.0}]
   foreach inst [lreverse $west] {
-    set x [snap $x 0.432 floor]
+    set x [snap $x 0.048 ceil]
     place_macro -macro_name [$inst getName] -location [list $x [{*}$y_of $inst]] -orientation MY
     set x [expr {$x + [um [[$inst getMaster] getWidth]] + $::channel}]
   }
   set x [expr {$right - $::channel / 2.0}]
   foreach inst [lreverse $east] {
-    set x [snap [expr {$x - [um [[$inst getMaster] getWidth]]}] 0.432 ceil]
+    set x [snap [expr {$x - [um [[$inst getMaster] getWidth]]}] 0.048 floor]
     place_macro -macro_name [$inst getName] -location [list $x [{*}$y_of $inst]] -orientation R0
     set x [expr {$x - $::channel}]
   }
