@@ -144,21 +144,24 @@ include flow/checks.mk
 SIGNOFF := signoff run signoff/rwe.toml
 .PHONY: ci ci-parts ci-function ci-early ci-reset model
 
-# The parts run side by side in CI_JOBS jobs of at most CI_THREADS threads, 8 in
-# all. THREADS is part of every stage's signature, so a ci in a tree built on
-# another thread count reruns the flow.
-CI_JOBS := 4
+# The parts run side by side in CI_JOBS make jobs of CI_THREADS threads. The
+# early sign-off ends last and gets CI_EARLY_JOBS, so with the two other jobs at
+# most 8 threads are in use. A ci in a tree built on another thread count reruns
+# the flow, because THREADS is part of every stage's signature.
+CI_JOBS := 3
 CI_THREADS := 2
+CI_EARLY_JOBS := 4
 ci:
 	$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going THREADS=$(CI_THREADS) ci-parts
 
-ci-parts: ci-function ci-flow ci-early ci-reset
+# ci-early goes before ci-flow, so that it takes a job as soon as placement ends
+ci-parts: ci-function ci-early ci-flow ci-reset
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 
 ci-early: $(B)/7_place.odb
-	$(SIGNOFF) --early $(B)/7_place.odb -j $(THREADS) --out build/signoff/ci-early
+	$(SIGNOFF) --early $(B)/7_place.odb -j $(CI_EARLY_JOBS) --out build/signoff/ci-early
 
 # reset-sim reads the synthesized netlist without depending on it, so here it
 # waits for synthesis
