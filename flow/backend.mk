@@ -14,7 +14,7 @@ PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS
 cts: $(B)/8_cts.odb
 groute: $(B)/9_groute.odb
 route: $(B)/9_route.odb
-eco: $(B)/10_eco.odb
+eco: $(B)/10_eco.odb $(B)/reports/eco_after.txt
 finish: $(B)/final.odb
 
 # clock tree
@@ -39,11 +39,23 @@ $(B)/9_route.odb: $(B)/sig/route
 	$(call run,route,env ROUTE_STEP=detail openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/route.tcl)
 
 # engineering change on the routed database, timed on extracted wires
-$(B)/sig/eco: $(B)/9_route.odb $(BACKEND) $(SCRIPTS)/eco.tcl $(SDC_FUNC) FORCE
+$(B)/9_route.spef: $(B)/9_route.odb $(COMMON) $(SCRIPTS)/eco_extract.tcl
+	$(call run,eco_extract,$(OPENROAD) $(SCRIPTS)/eco_extract.tcl)
+
+$(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SDC_FUNC) FORCE
 	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_% ECO_%)
 
-$(B)/10_eco.odb: $(B)/sig/eco
-	$(call run,eco,openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/eco.tcl)
+$(B)/10_eco_place.odb: $(B)/sig/eco
+	$(call run,eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+$(B)/sig/eco_route: $(B)/10_eco_place.odb $(SCRIPTS)/eco_route.tcl FORCE
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS DRT_%)
+
+$(B)/10_eco.odb: $(B)/sig/eco_route
+	$(call run,eco_route,openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/eco_route.tcl)
+
+$(B)/reports/eco_after.txt: $(B)/10_eco.odb $(BACKEND) $(SCRIPTS)/eco_report.tcl $(SDC_FUNC)
+	$(call run,eco_report,$(OPENROAD) $(SCRIPTS)/eco_report.tcl)
 
 # fill, database, GDS and picture
 $(B)/sig/finish: $(B)/10_eco.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream.py FORCE
@@ -111,7 +123,7 @@ own-checks: views
 	  if $(MAKE) --no-print-directory $$target >$(B)/logs/own_$$target.log 2>&1; \
 	  then echo "$$target pass"; else echo "$$target fail"; fi | tee -a $(B)/reports/own_checks.txt; done
 
-signoff: $(B)/final.odb
+signoff: $(B)/final.odb $(B)/reports/eco_after.txt
 	@$(MAKE) --no-print-directory own-checks >$(B)/logs/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; \

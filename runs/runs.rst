@@ -23,8 +23,13 @@ x1     f3e2410  groute       +0.002     0.000     +0.005       0         not run
 x1     e435e38  droute       n/a        n/a       n/a          0         0         13,482       router clean after its seventh pass, 8,334 s on 14 threads, 34.7 GB
 x1     e435e38  signoff      -0.016     -0.616    -0.007       0         0         13,481       SIGNOFF FAIL: ir (3.43% VDD), slack, electrical (slew); 25 checks pass
 x1     0d2d862  own checks   -0.016     -0.616    -0.007       0         0         13,481       trunk share 85.84% (miss); skew 73.6 ps, SLVT 1.15%, scan, feedthrough, reset pass
+y1     d9f9f1a  placement    -0.000     -0.000    +0.011 ideal not run   not run   n/a          new grid: drop estimate 0.95% VDD, 0.87% VSS; 5,682 synthesis buffers removed
+y1     d9f9f1a  cts          +0.009     0.000     +0.015       not run   not run   n/a          partner-balanced gates (worst mean offset 18.3 ps); skew 68.2 ps SS; 12,189 cells added
+y1     d9f9f1a  groute       -0.009     -0.017    +0.010       0         not run   n/a          by hand from y1's tree; trunk estimate 92.27%; drop 0.95% / 0.87%; superseded floorplan
+e1     see rec  eco          see rec    see rec   see rec      n/a       see rec   n/a          ECO on x1's routed database: 564 router violations at 30% of pass 0, against 1,427,274
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 (runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
-detailed route and sign-off verdict).
+detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
+``y2-closure.rst`` (runs y1, y2 and e1).

@@ -154,12 +154,13 @@ proc pick_source {branch reach} {
     if {$source in [dict get $branch tried] || $distance > $reach} {
       continue
     }
-    set cost [expr {abs([dict get $::arrivals $source] - $target) + 0.2 * $distance}]
+    set miss [expr {abs([dict get $::arrivals $source] - $target)}]
+    set cost [expr {$miss + 0.2 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $source]
+      set best [list $cost $source $miss]
     }
   }
-  return [lindex $best 1]
+  return [lrange $best 1 2]
 }
 
 # Each round moves every branch outside its window to the source whose arrival
@@ -183,9 +184,17 @@ proc hang_branches {label branches pending} {
           continue
         }
         set branch [dict get $branches $name]
+        # The search widens until a source's arrival falls inside the
+        # branch's window, because a late macro had only late sources near it.
+        set half [expr {([dict get $branch high] - [dict get $branch low]) / 2.0}]
         set source ""
-        for {set reach $::env(CTS_BRANCH_REACH_UM)} {$source eq "" && $reach < 1000} {set reach [expr {2 * $reach}]} {
-          set source [pick_source $branch $reach]
+        set miss 1e9
+        for {set reach $::env(CTS_BRANCH_REACH_UM)} {($source eq "" || $miss > $half) && $reach < 1000} {set reach [expr {2 * $reach}]} {
+          lassign [pick_source $branch $reach] found found_miss
+          if {$found ne "" && ($source eq "" || $found_miss < $miss)} {
+            set source $found
+            set miss $found_miss
+          }
         }
         if {$source eq ""} {
           continue
@@ -368,7 +377,10 @@ if {$removed} {
 # macros on the register tree
 # Each macro gets a buffer of its own beside its clock pins, fed from a branch
 # source, and is clocked ahead of the register mean by up to the lead.
+# Routing moves the macros' arrivals by a few picoseconds against the
+# registers', so the tree aims a guard inside the window.
 set lead $::env(CTS_MACRO_LEAD_PS)
+set guard $::env(CTS_MACRO_GUARD_PS)
 set by_macro {}
 foreach iterm $macro_pins {
   dict lappend by_macro [$iterm getInst] $iterm
@@ -393,7 +405,7 @@ dict for {macro pins} $by_macro {
   set pin [lindex $pins 0]
   dict set macros [$macro getName] [dict create input [$buffer findITerm A] \
     pins [list [get_pins [$macro getName]/[[$pin getMTerm] getName]]] \
-    goal [expr {-0.75 * $lead}] low [expr {-$lead}] high 0.0 delay 40.0 tried {}]
+    goal [expr {-0.75 * $lead}] low [expr {$guard - $lead}] high [expr {-$guard}] delay 40.0 tried {}]
   incr index
 }
 set macros [hang_branches "macro clocks" $macros [dict keys $macros]]
@@ -407,9 +419,9 @@ for {set step 0} {$step < 3} {incr step} {
     set offset [expr {[mean_latency [dict get $macro pins]] - $register_mean}]
     set buffer [[dict get $macro input] getInst]
     set size [lsearch $sizes [[$buffer getMaster] getName]]
-    if {$offset < -$lead && $size > 0} {
+    if {$offset < $guard - $lead && $size > 0} {
       incr size -1
-    } elseif {$offset > 0 && $size < [llength $sizes] - 1} {
+    } elseif {$offset > -$guard && $size < [llength $sizes] - 1} {
       incr size
     } else {
       continue

@@ -20,13 +20,13 @@ proc note {text} {
   puts $text
 }
 
-# extracted parasitics, at every corner
+# extracted parasitics of the routed database, at every corner
+# Extraction in this session would drop the router's patches, and the router
+# would then find some 1.4 million violations on untouched wires (run x1's ECO
+# trials), so the parasitics come from eco_extract.tcl.
 proc read_extracted {} {
-  set spef $::build/10_eco_extracted.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
   foreach corner $::corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::build/9_route.spef
   }
 }
 
@@ -101,9 +101,6 @@ proc instance_state {} {
 set before [instance_state]
 set cells_before [dict size $before]
 
-# The global router must see every change, so that it routes the new and
-# changed nets at the end.
-global_route -start_incremental
 
 # slew
 # repair_design estimates each net it visits again, and with no global route
@@ -137,7 +134,10 @@ proc stronger {master} {
   return [lindex $best 1]
 }
 
-for {set round 0} {$round < 3} {incr round} {
+# A driver that cannot be sized up, a flop for one, gets a buffer amid its
+# loads.
+set buffered {}
+for {set round 0} {$round < 4} {incr round} {
   set drivers {}
   foreach name [slew_misses] {
     set pin [get_pins -quiet $name]
@@ -145,20 +145,44 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set drivers [get_full_name $driver] 1
     }
   }
   set sized 0
+  set inserted 0
   foreach name [dict keys $drivers] {
-    set cell [get_cells $name]
+    set driver [get_pins $name]
+    set cell [get_cells -of_objects $driver]
     set master [stronger [get_property $cell ref_name]]
     if {$master ne ""} {
       replace_cell $cell [lindex [get_lib_cells $master] 0]
       incr sized
+      continue
     }
+    if {[dict exists $buffered $name]} {
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set dbu [$block getDefUnits]
+    insert_buffer -net [get_full_name $net] -buffer_cell $::env(ECO_SLEW_BUFFER) \
+      -location [list [expr {$sum_x / [llength $loads] / double($dbu)}] [expr {$sum_y / [llength $loads] / double($dbu)}]] \
+      -buffer_name eco_slew_${round}_[dict size $buffered]
+    dict set buffered $name 1
+    incr inserted
   }
-  note "slew round $round: [dict size $drivers] drivers behind misses, $sized sized up"
-  if {!$sized} {
+  note "slew round $round: [dict size $drivers] drivers behind misses, $sized sized up, $inserted buffered"
+  if {!$sized && !$inserted} {
     break
   }
 }
@@ -182,6 +206,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
   }
+}
+
+# The repairs run without a global route in the session, which resizer
+# cannot rebuild from the database (RSZ-0074). The global router starts
+# tracking here, and each changed instance is placed again where it stands,
+# so that the router takes its nets as changed.
+global_route -start_incremental
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  $inst setLocation {*}[$inst getLocation]
 }
 detailed_placement
 check_placement -verbose
@@ -215,6 +249,30 @@ foreach name [dict keys $changed] {
 foreach name $drc_nets {
   dict set reroute $name 1
 }
+
+# The router computes pin access again for every instance on a net it routes,
+# and an access point of such an instance that a kept wire now blocks stopped
+# e1's route with DRT-1231 (a scan enable pin beside a changed cell). So the
+# other signal nets of those instances are routed again too, clock nets aside.
+set neighbours {}
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set next [$other getNet]
+      if {$next ne "NULL" && ![$next isSpecial] && [$next getSigType] ne "CLOCK" && ![dict exists $reroute [$next getName]]} {
+        dict set neighbours [$next getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $neighbours] {
+  dict set reroute $name 1
+}
+note "nets of instances beside the changes, routed again too: [dict size $neighbours]"
 set destroyed 0
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
@@ -257,20 +315,39 @@ foreach net [$block getNets] {
 }
 note "instances new or resized: [dict size $changed]; cells [expr {[llength [$block getInsts]] - $cells_before}] more"
 note "nets whose wires were taken up: $destroyed of [dict size $reroute]; unrouted nets with guides $guided, without $unguided; guides cleared on $cleared routed nets"
-if {$unguided} {
-  error "$unguided unrouted nets have no global route"
+# Nets that the resizer made before the global router started tracking get
+# no route from it, so each gets a guide over its pins on M1 to M4.
+set boxed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set box ""
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {$box eq ""} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] \
+        [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
+    }
+  }
+  set margin [expr {int(1.0 * [$block getDefUnits])}]
+  lassign $box x1 y1 x2 y2
+  set area [odb::new_Rect [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  foreach name {M1 M2 M3 M4} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbGuide_create $net $layer $layer $area 0
+  }
+  incr boxed
 }
-
-# route the changed nets; every other net keeps its wires
-set drc $build/reports/eco_drc.rpt
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $drc -verbose 1
-set after [lindex [violation_nets $drc] 0]
-set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
-
-read_extracted
-report_state changed
-note "router's violations after the change: $after, $antennas antenna violations"
-if {$antennas} {
-  error "$antennas antenna violations, and the kit has no diode to repair them"
+if {$boxed != $unguided} {
+  error "[expr {$unguided - $boxed}] unrouted nets have no guide"
 }
-write_stage 10_eco
+note "nets given a guide over their pins: $boxed"
+
+# The router runs in a session of its own (eco_route.tcl): with the extracted
+# parasitics of three corners held here, it passed 41 GB on run x1.
+write_stage 10_eco_place

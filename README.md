@@ -4,9 +4,10 @@
 graph in memory by two dependent reads a step (row entry, then column entry),
 and returns the visited vertices as path records on a 256-bit AXI4-Stream.
 Four lanes each retire one uniform or alias step per cycle while the read
-latency stays under about 110 cycles. It is one flat ASAP7 block of about
-50,000 placed cells and 24 SRAM macros, built for 1.0 GHz at SS (0.63 V,
-100 C).
+latency stays under about 110 cycles. It is one flat ASAP7 block of 92,302
+placed cells after routing (78,012 at synthesis, run x1) and 24 SRAM macros,
+built for 1.0 GHz at SS (0.63 V, 100 C). The specification's Size section
+gives the count by unit against the plan's estimate of about 50,000.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the design review in `doc/design_review.rst`, and the
