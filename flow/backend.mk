@@ -48,11 +48,11 @@ $(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $
 $(B)/10_eco_place.odb: $(B)/sig/eco
 	$(call run,eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
 
-$(B)/sig/eco_route: $(B)/10_eco_place.odb $(SCRIPTS)/eco_route.tcl FORCE
-	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS DRT_%)
+$(B)/sig/eco_route: $(B)/10_eco_place.odb $(COMMON) $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_route.sh FORCE
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS DRT_% ECO_ROUTE_TRIES)
 
 $(B)/10_eco.odb: $(B)/sig/eco_route
-	$(call run,eco_route,openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/eco_route.tcl)
+	$(call run,eco_route,bash $(SCRIPTS)/eco_route.sh)
 
 $(B)/reports/eco_after.txt: $(B)/10_eco.odb $(BACKEND) $(SCRIPTS)/eco_report.tcl $(SDC_FUNC)
 	$(call run,eco_report,$(OPENROAD) $(SCRIPTS)/eco_report.tcl)

@@ -17,6 +17,8 @@ CTS_MACRO_GUARD_PS := 5
 CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_L
 CTS_MACRO_BUFFERS := BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_GATE_WINDOW_PS := 15
+# band that the tree holds the registers' arrivals in, inside the skew limit
+CTS_LEAF_BAND_PS := 72
 CTS_BRANCH_REACH_UM := 60
 CTS_BRANCH_ROUNDS := 5
 CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
@@ -43,6 +45,8 @@ DRT_THREADS := 14
 ECO_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 5
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
+# tries of the ECO route, each after DRT-1231 named pins without access point
+ECO_ROUTE_TRIES := 3
 
 # fill and GDS; the kit has no layout of its SRAM and register file macros
 FINISH_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

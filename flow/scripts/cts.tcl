@@ -343,6 +343,7 @@ dict for {name gate} $gates {
   incr paired [dict exists $gate partners]
 }
 puts "gated branches: [dict size $gates], $paired with partners"
+
 set register_mean [register_mean clk]
 source_arrivals
 set gates [hang_branches "gated branches" $gates {}]
@@ -437,6 +438,146 @@ for {set step 0} {$step < 3} {incr step} {
   puts "macro clock buffers resized: $resized"
 }
 
+# leaves
+# The tree builder left the leaf clusters of the feedthrough's west column
+# later than the rest (run y2: core skew 83.5 ps at SS, the latest registers in
+# u_feedthrough.stage_west). The registers' arrivals are held inside a band of
+# CTS_LEAF_BAND_PS around their mean: a leaf buffer with a register outside it
+# is sized one step toward the band, and one still outside takes its clock
+# from another source, aimed to bring its outermost register inside. A leaf
+# is a buffer with registers on its net (the tree builder also hangs its own
+# delay buffers there, as on the west column's leaves of y3); every net below
+# it counts as tried, so that no leaf hangs below itself.
+set leaf_window 0.0
+set ungated [clock_nets clk 0]
+set leaves {}
+dict for {net loads} $ungated {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  set tried {}
+  dict for {below sinks} [clock_nets_from $net 1] {
+    lappend tried $below
+    foreach iterm $sinks {
+      if {[dict exists $by_pin $iterm]} {
+        lappend pins [dict get $by_pin $iterm]
+      }
+    }
+  }
+  set direct 0
+  foreach iterm $loads {
+    incr direct [dict exists $by_pin $iterm]
+  }
+  if {!$direct} {
+    continue
+  }
+  set input [$inst findITerm A]
+  lappend tried [$input getNet]
+  dict set leaves [$inst getName] [dict create input $input pins $pins goal 0.0 \
+    low [expr {-$leaf_window}] high $leaf_window delay 0.0 tried $tried]
+}
+proc arrival_span {pins} {
+  set times {}
+  foreach pin $pins {
+    set late [lindex [clock_arrival $pin [lindex $::corners 0]] 0]
+    if {$late ne ""} {
+      lappend times $late
+    }
+  }
+  if {![llength $times]} {
+    error "no clock arrival at any of [llength $pins] pins"
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# The band is centred on the register mean unless one side already lies
+# inside it, in which case it starts at that side.
+proc leaf_band {} {
+  set band $::env(CTS_LEAF_BAND_PS)
+  lassign [arrival_span [register_pins clk]] first last
+  set mean [register_mean clk]
+  set low [expr {$mean - $band / 2.0}]
+  set high [expr {$mean + $band / 2.0}]
+  if {$first > $low} {
+    set low $first
+    set high [expr {$first + $band}]
+  } elseif {$last < $high} {
+    set high $last
+    set low [expr {$last - $band}]
+  }
+  return [list $mean $low $high $first $last]
+}
+
+set sizes $::env(CTS_BUFFERS)
+for {set step 0} {$step < 2} {incr step} {
+  lassign [leaf_band] mean band_low band_high first last
+  set resized 0
+  set outside 0
+  dict for {name leaf} $leaves {
+    lassign [arrival_span [dict get $leaf pins]] leaf_first leaf_last
+    set buffer [[dict get $leaf input] getInst]
+    set size [lsearch $sizes [[$buffer getMaster] getName]]
+    if {$leaf_last > $band_high && $leaf_first >= $band_low} {
+      incr outside
+      if {$size < 0 || $size >= [llength $sizes] - 1} {
+        continue
+      }
+      incr size
+    } elseif {$leaf_first < $band_low && $leaf_last <= $band_high} {
+      incr outside
+      if {$size <= 0} {
+        continue
+      }
+      incr size -1
+    } else {
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+    incr resized
+  }
+  puts [format "leaves: %d, registers from %.1f to %.1f ps, band %.1f to %.1f ps, %d leaves outside, %d resized" \
+    [dict size $leaves] $first $last $band_low $band_high $outside $resized]
+  if {!$resized} {
+    break
+  }
+  retime
+}
+
+# a leaf still outside aims its mean so that its outermost register comes
+# two picoseconds inside the band
+lassign [leaf_band] mean band_low band_high first last
+set register_mean $mean
+set moving {}
+dict for {name leaf} $leaves {
+  lassign [arrival_span [dict get $leaf pins]] leaf_first leaf_last
+  set offset [expr {[mean_latency [dict get $leaf pins]] - $mean}]
+  if {$leaf_last > $band_high && $leaf_first >= $band_low} {
+    set goal [expr {$offset - ($leaf_last - $band_high) - 2.0}]
+  } elseif {$leaf_first < $band_low && $leaf_last <= $band_high} {
+    set goal [expr {$offset + ($band_low - $leaf_first) + 2.0}]
+  } else {
+    continue
+  }
+  dict set leaves $name goal $goal
+  dict set leaves $name low [expr {$goal - 3.0}]
+  dict set leaves $name high [expr {$goal + 3.0}]
+  dict set moving $name [dict get $leaves $name]
+}
+puts "leaves to move: [dict size $moving]"
+if {[dict size $moving]} {
+  source_arrivals
+  hang_branches "leaves" $moving {}
+  set register_mean [register_mean clk]
+}
+lassign [leaf_band] mean band_low band_high first last
+puts [format "registers after the leaves: %.1f to %.1f ps, %.1f ps apart" $first $last [expr {$last - $first}]]
+
 # Each branch's offset from the register mean and, for a gate, the offset of
 # its partners' mean from its own and the widest offset to any one partner.
 set report [open $build/reports/cts_branches.txt w]
@@ -462,6 +603,8 @@ foreach {kind branches} [list gate $gates macro $macros] {
   }
 }
 puts $report [format "gated against partners: worst mean offset %.1f ps, widest single offset %.1f ps" $worst_mean $worst_pair]
+puts $report [format "registers: %.1f to %.1f ps, %.1f ps apart, %d leaves moved to another source" \
+  $first $last [expr {$last - $first}] [dict size $moving]]
 close $report
 
 # control tree

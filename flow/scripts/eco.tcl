@@ -250,29 +250,11 @@ foreach name $drc_nets {
   dict set reroute $name 1
 }
 
-# The router computes pin access again for every instance on a net it routes,
-# and an access point of such an instance that a kept wire now blocks stopped
-# e1's route with DRT-1231 (a scan enable pin beside a changed cell). So the
-# other signal nets of those instances are routed again too, clock nets aside.
-set neighbours {}
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    foreach other [[$iterm getInst] getITerms] {
-      set next [$other getNet]
-      if {$next ne "NULL" && ![$next isSpecial] && [$next getSigType] ne "CLOCK" && ![dict exists $reroute [$next getName]]} {
-        dict set neighbours [$next getName] 1
-      }
-    }
-  }
-}
-foreach name [dict keys $neighbours] {
-  dict set reroute $name 1
-}
-note "nets of instances beside the changes, routed again too: [dict size $neighbours]"
+# A pin beside the changes can lose its access point, and the router then
+# stops with DRT-1231 on a net that was not touched. Routing again the other
+# nets of every instance on a touched net (1,798 more nets on run e1) did not
+# prevent it, so eco_route.sh routes again, with the wires of the nets that
+# the router names taken up too.
 set destroyed 0
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
@@ -323,24 +305,7 @@ foreach net [$block getNets] {
       [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set box ""
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    if {$box eq ""} {
-      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-    } else {
-      lassign $box x1 y1 x2 y2
-      set box [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] \
-        [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
-    }
-  }
-  set margin [expr {int(1.0 * [$block getDefUnits])}]
-  lassign $box x1 y1 x2 y2
-  set area [odb::new_Rect [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  foreach name {M1 M2 M3 M4} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    odb::dbGuide_create $net $layer $layer $area 0
-  }
+  guide_over_pins $net
   incr boxed
 }
 if {$boxed != $unguided} {

@@ -5,6 +5,44 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -cloc
 set block [ord::get_db_block]
 set summary $build/reports/eco_summary.txt
 
+# Pins that an earlier try of this stage found without an access point
+# (DRT-1231, listed by eco_route.sh): their nets lose their wires as well and
+# get a guide over their pins, as 'signoff help closing' advises.
+set access_file $build/reports/eco_access_pins.txt
+set taken 0
+if {[file exists $access_file]} {
+  set in [open $access_file]
+  set names [split [string trim [read $in]] \n]
+  close $in
+  set nets {}
+  foreach name $names {
+    set name [string trim $name]
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+    }
+    if {$slash < 0 || $inst eq "NULL"} {
+      error "no instance for the pin $name named by the router"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "the pin $name named by the router has no net"
+    }
+    dict set nets [$iterm getNet] 1
+  }
+  foreach net [dict keys $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    guide_over_pins $net
+    incr taken
+  }
+  puts "nets taken up for pins without access point: $taken"
+}
+
 # route the changed nets; every other net keeps its wires
 set guided 0
 foreach net [$block getNets] {
@@ -25,7 +63,7 @@ if {[file exists $drc]} {
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
 set out [open $summary a]
-puts $out "nets routed: $guided; router's violations after the change: $violations, $antennas antenna violations"
+puts $out "nets routed: $guided, $taken of them for pins without access point; router's violations after the change: $violations, $antennas antenna violations"
 close $out
 if {$antennas} {
   error "$antennas antenna violations, and the kit has no diode to repair them"

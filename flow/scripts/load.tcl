@@ -121,3 +121,30 @@ proc next_register {net direction} {
     }
   }
 }
+
+# A net without wires and guides gets one guide over its pins, on M1 to M4,
+# one micron wider on each side, so that the detailed router routes it.
+proc guide_over_pins {net} {
+  set block [ord::get_db_block]
+  set box ""
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {$box eq ""} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] \
+        [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
+    }
+  }
+  if {$box eq ""} {
+    error "net [$net getName] has no instance pin to guide"
+  }
+  set margin [expr {int(1.0 * [$block getDefUnits])}]
+  lassign $box x1 y1 x2 y2
+  set area [odb::new_Rect [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  foreach name {M1 M2 M3 M4} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbGuide_create $net $layer $layer $area 0
+  }
+}

@@ -155,10 +155,13 @@ Open:
   85.84% of the trunk wire on M6 and M7 against 95%; 1,891 um of 13,352 um
   lies on M2 to M5. The other own checks pass on x1's final database
   (run at 0d2d862, after the views fix).
-- ECO stage. `flow/scripts/eco.tcl` is not run by make: its trial on x1's
-  routed database repaired timing on extracted wires, but rerouting the
-  2,612 nets it touched stood at 1.4 million violations in the router's
-  first pass and was stopped (`runs/x1-signoff.rst`).
+- ECO stage. `make signoff` now runs it on the routed database in four
+  stages (extract, repair, route, report). On x1's routed database (run e1)
+  its route stood at 564 violations at 30% of the first pass, against 1.4
+  million before, but stopped twice with DRT-1231 (a scan enable pin without
+  access point, on a net it had not touched). The route stage now takes up
+  the nets that the router names and routes again, up to three tries; that
+  retry has not yet run on a routed database (`runs/y2-closure.rst`).
 - Cell count. Synthesis gives 78,012 cells and the clock tree and its hold
   repair bring the block to 92,302 after global route (x1), against the
   specification's estimate of about 50,000 placed cells. `TAGS` stays at
