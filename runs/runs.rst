@@ -26,10 +26,16 @@ x1     0d2d862  own checks   -0.016     -0.616    -0.007       0         0      
 y1     d9f9f1a  placement    -0.000     -0.000    +0.011 ideal not run   not run   n/a          new grid: drop estimate 0.95% VDD, 0.87% VSS; 5,682 synthesis buffers removed
 y1     d9f9f1a  cts          +0.009     0.000     +0.015       not run   not run   n/a          partner-balanced gates (worst mean offset 18.3 ps); skew 68.2 ps SS; 12,189 cells added
 y1     d9f9f1a  groute       -0.009     -0.017    +0.010       0         not run   n/a          by hand from y1's tree; trunk estimate 92.27%; drop 0.95% / 0.87%; superseded floorplan
-e1     see rec  eco          see rec    see rec   see rec      n/a       see rec   n/a          ECO on x1's routed database: 564 router violations at 30% of pass 0, against 1,427,274
+e1     see rec  eco          see rec    see rec   see rec      n/a       see rec   n/a          ECO on x1's routed db: 564 violations at 30% of pass 0 (was 1,427,274); stopped by DRT-1231
+y2     1374f3c  cts          n/r        n/r       n/r          not run   not run   n/a          macros in window; skew 83.5 ps SS (miss); gates 25.7 ps off partners; 11,571 cells added
+y2     1374f3c  groute       +0.022     0.000     +0.015       0         not run   n/a          trunk estimate 90.63%; drop 0.88% VDD, 0.97% VSS; 92,263 std cells
+y3     e796052* groute       +0.022     0.000     +0.015       0         not run   n/a          *first leaf test; skew 84.2 ps SS (miss); trunk estimate 90.27%
+t3     trial    cts          n/a        n/a       n/a          not run   not run   n/a          gated groups in one level: registers 154.7 ps apart; rejected, stopped
+y4     e796052  cts          +0.005     0.000     +0.015       not run   not run   n/a          leaf band: skew 72.9 ps SS, 56.8 TT, 50.0 FF; SLVT 1.29%; 11,610 cells added
+y4     e796052  groute       +0.023     0.000     +0.015       0         not run   n/a          trunk estimate 92.46%; drop 0.88% VDD, 0.97% VSS; 585 cells added
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 (runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
 detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
-``y2-closure.rst`` (runs y1, y2 and e1).
+``y2-closure.rst`` (runs y1 to y4, e1 and trial t3).

@@ -1,5 +1,5 @@
-Runs y1, y2 and e1: closure changes to global route, and a working ECO stage
-==========================================================================
+Runs y1 to y4 and e1: closure changes to global route, and the ECO stage
+=======================================================================
 
 Run x1 (``runs/x1-signoff.rst``) signed off with misses in ``ir``,
 ``slack`` and ``electrical``, and the own check of the clock trunk share.
@@ -21,6 +21,13 @@ y2     1374f3c           the same with the floorplan fixes of e175b9c and
                          5cf5344 and the tree changes of 1374f3c, built by
                          ``make BUILD_DIR=build/y2 groute``
 e1     this record       the ECO stage on x1's routed database (9_route.odb)
+y3     e796052 with the  y2's flow on a new machine (y2's build folder was lost
+       first leaf test   with its machine), with the tree's leaf band in its
+                         first form (leaves with registers alone); synthesis to
+                         global route, ``make BUILD_DIR=build/t2``
+y4     e796052           the same with the leaf band as committed (leaves with
+                         the tree builder's delay buffers on their net count
+                         too), synthesis to global route, ``make groute``
 ====== ================= =========================================================
 
 IR drop
@@ -209,3 +216,114 @@ database. e1's slew sizing found 6 drivers behind the misses and could size
 only 2, and the misses stayed; in the stage's current code a driver that
 cannot be sized gets a buffer amid its loads, which has not yet run on a
 routed database either.
+
+Runs y3 and y4: the skew band
+-----------------------------
+
+y2 missed the core skew limit at SS by 3.5 ps. The tree stage now holds the
+registers inside a band of ``CTS_LEAF_BAND_PS`` (72 ps) around their mean,
+after the gated groups and the macros have been placed on the tree: a leaf
+buffer with a register outside the band is sized one step toward it
+(``CTS_BUFFERS``), and a leaf still outside would take its clock from
+another source, aimed to bring its outermost register 2 ps inside.
+
+In y3 the latest register stayed at 401.0 ps (84.2 ps of skew at SS in
+``cts-checks``) because its leaf net, ``clknet_leaf_66_clk_regs`` (32
+registers of ``u_feedthrough.stage_west``, driven by a BUFx8), also carries
+two buffers that the tree builder hangs there (one BUFx4, one BUFx8), and
+the first form of the step took only nets with registers alone as leaves.
+The earliest registers (318.3 ps) lie behind lane 3's column-capture clock
+gates. With every buffer-driven net that has registers counted as a leaf
+(y4), the stage's own estimate after sizing is:
+
+=================================== ============================ ============================
+Figure (tree stage's estimate, SS)  y3                           y4
+=================================== ============================ ============================
+leaves                              188                          244
+leaves outside the band, resized    3 (first step), 0            4 (first step), 1
+registers' arrival                  317.1 to 401.0 ps (83.9)     317.1 to 389.6 ps (72.5)
+leaves moved to another source      0                            0
+=================================== ============================ ============================
+
+y4 through global route (``make groute cts-checks groute-checks`` at
+e796052):
+
+=================================== =============================================
+Figure                              y4
+=================================== =============================================
+core skew after the tree            72.9 ps at SS (passes 80; 318.3 ps at
+(``cts-checks``)                    ``u_lane3.u_column_capture.spare_data[97]``
+                                    to 391.3 ps at ``u_feedthrough.stage_east
+                                    [156]``), 56.8 ps at TT, 50.0 ps at FF;
+                                    macros -35.0 to -4.6 ps at SS, inside the
+                                    window; clock skew: 0 failures
+SLVT share after the tree           1.29% (1,182 of 91,667 cells)
+slack after the tree (legalized)    SS setup +5.0 ps; hold SS +29.4, TT +21.9,
+                                    FF +14.5 ps; 11,610 cells added
+global route                        no overflow, 28.70% of resources
+slack at global route, as routed    SS setup -16.5 ps (TNS -211.3 ps); hold SS
+                                    +24.7, TT +15.0, FF +4.6 ps
+slack after global-route repair     SS setup +23.3 ps; hold SS +33.4, TT +21.6,
+                                    FF +14.8 ps; 585 cells added
+trunk share estimate                92.46% (210 nets, 1,126 pins, 7,705.8 um of
+                                    guides on M6 and M7, 144.2 um below)
+drop estimate at global route       VDD 0.88%, VSS 0.97% (``make ir
+                                    IR_STAGE=9_groute``), 0 nodes over 2%
+=================================== =============================================
+
+y4 is the candidate for the next detailed route and sign-off; none of it
+has run yet. A full ``make signoff`` from synthesis takes about six hours on
+this machine (tree 23 minutes, global route 10, detailed route about 2.3
+hours, the ECO stage, sign-off about 1.5 hours), so it has to start at the
+beginning of a session.
+
+y3 through global route (``make BUILD_DIR=build/t2 cts-checks groute
+groute-checks``):
+
+=================================== =============================================
+Figure                              y3
+=================================== =============================================
+core skew after the tree            84.2 ps at SS (fails 80), 64.9 ps at TT,
+(``cts-checks``)                    54.8 ps at FF; macros -35.0 to -4.6 ps at SS
+SLVT share after the tree           1.40% (1,286 of 91,651 cells)
+gated groups against partners       worst mean offset 25.7 ps, widest 63.8 ps
+slack after the tree (legalized)    SS setup +8.3 ps; hold SS +29.4, TT +21.9,
+                                    FF +14.5 ps; 11,594 cells added
+global route                        no overflow, 28.72% of resources
+slack at global route, as routed    SS setup -15.9 ps (TNS -413.5 ps); hold SS
+                                    +24.5, TT +15.0, FF +4.6 ps
+slack after global-route repair     SS setup +21.7 ps; hold SS +30.9, TT +20.6,
+                                    FF +15.0 ps; 544 cells added
+trunk share estimate                90.27% (210 nets, 1,126 pins, 7,534.8 um of
+                                    guides on M6 and M7, 328.3 um below)
+drop estimate at placement          VDD 0.88%, VSS 0.97% (``make ir``, y4's
+                                    placement, the same grid)
+=================================== =============================================
+
+The trunk estimate, read by net on y3's guides: the 29 gated groups hold 98
+of the 210 trunk nets and 575 of the 1,126 trunk pins (about 247 um of the
+estimate's pin drops), because the tree builder builds each gate's tree as
+an H-tree that splits down to 15 sinks a leaf (CTS-0032, "Max number of
+sinks is 15"): 71 to 135 registers get up to 17 buffers in four levels,
+with 7 to 15 dummy loads. The ungated root has 16 delay buffers
+(``delaybuf_*_clk``, BUFx16f) whose nets are clock nets, yet
+``delaynet_4_clk`` has 229 um of guides on M4 and M5. These two parts are
+about 476 um of the 812 um that the estimate puts below M6 (328.3 um of
+guides and 484.2 um of pin drops). The next tree change builds each gated
+group with one or two levels and no delay chain on the root; it has not
+been tried, and is to be judged by this estimate at global route.
+
+Trial t3: each gated group in one level (rejected)
+--------------------------------------------------
+
+A trial tree stage on y3's placement (not committed) took up the tree
+builder's cells below each of the 29 clock gates (756 cells, dummy loads
+among them) and clustered each group's registers again, 32 to a cluster,
+with one BUFx12f a cluster driven by the gate (207 buffers). The gates then
+sat far from their partners: after five rounds of moving them, one was still
+outside its window and the rounds' total miss stood at 401.1 ps; the leaf
+band then held only 37 of the leaves it moved, and the registers spread from
+347.0 to 501.7 ps (154.7 ps) at SS. The trial was stopped before its repairs
+and global route; its trunk share was not measured. The gated groups'
+arrivals need a tree of their own depth, so fewer levels there call for a
+delay placed ahead of the gate rather than below it; that has not been tried.

@@ -31,6 +31,17 @@ trunk share (85.84% against 95%), which is listed too. The picture shows
 x1's routed layout (M3, M4, M6 and M7; the kit has no layout of the SRAM
 macros, which show as dark rectangles).
 
+Since x1, the closure changes of `runs/y2-closure.rst` (new grid and
+macro channels, partner-balanced clock gates, a register band in the tree,
+repair at SS, TT and FF, synthesis buffers removed, the ECO stage in make)
+have been judged through global route on runs y2 to y4; none of them has
+been detail-routed or signed off yet. Run y4 (e796052) stands at global
+route with no overflow, SS setup +23.3 ps and hold +14.8 ps or more at every
+corner after repair, core skew 72.9 ps at SS, a static drop estimate of
+0.88% (VDD) and 0.97% (VSS), and a trunk share estimate of 92.46%, which
+still misses 95%. The x1 figures below remain the last measured after
+routing.
+
 The table gives the targets against measured results; each figure names the
 run and commit that made it.
 
@@ -56,6 +67,10 @@ run and commit that made it.
 | SLVT share | <= 28% | 1.15% on the routed database (1,062 of 92,302 cells) | x1, 0d2d862 (own check) |
 | Starting utilization, outline | 48%, 2:1 | 48.06%, 298.08 x 149.04 um die | p1, 61ff020 |
 | Core skew | <= 80 ps | 73.6 ps at SS over 13,979 registers (mean 359.5 ps), 57.1 ps at FF; macros -38.5 to +20.2 ps from the register mean at SS | x1, 0d2d862 (own check) |
+| Core skew after the tree (estimate) | <= 80 ps | 72.9 ps at SS, 56.8 ps at TT, 50.0 ps at FF; macros -35.0 to -4.6 ps from the register mean (y2 was 83.5 ps at SS) | y4, e796052 (own check `cts-checks`) |
+| Static IR drop (own estimate) | <= 2% per rail | VDD 0.88%, VSS 0.97% at global route, new grid, x1's workload power | y4, e796052 (`make ir`) |
+| Trunk share (estimate from global-route guides) | 95% on M6 and M7 | 92.46% (1,126 trunk pins, 144.2 um of guides below M6); 575 of the pins lie in the gated groups' trees | y4, e796052 (`groute-checks`) |
+| Timing after global route, `func` (new flow) | estimate | SS setup +23.3 ps; hold SS +33.4, TT +21.6, FF +14.8 ps; no overflow, 28.70% | y4, e796052 |
 | Static IR drop | <= 2% per rail | VDD 3.43% (24.0 mV), VSS 2.19% (15.3 mV) | x1, e435e38 |
 | Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 85.84% of 13,352 um in 392 trunk nets (miss); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,165 M7 reserved tracks; on the routed database | x1, 0d2d862 (own check) |
 | Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings pass on the final netlist | x1, e435e38 |
