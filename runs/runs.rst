@@ -31,6 +31,7 @@ y2     1374f3c  cts          n/r        n/r       n/r          not run   not run
 y2     1374f3c  groute       +0.022     0.000     +0.015       0         not run   n/a          trunk estimate 90.63%; drop 0.88% VDD, 0.97% VSS; 92,263 std cells
 y3     e796052* groute       +0.022     0.000     +0.015       0         not run   n/a          *first leaf test; skew 84.2 ps SS (miss); trunk estimate 90.27%
 t3     trial    cts          n/a        n/a       n/a          not run   not run   n/a          gated groups in one level: registers 154.7 ps apart; rejected, stopped
+t4     trial    cts          n/a        n/a       n/a          not run   not run   n/a          gated groups with root kept: registers 111.5 ps apart at SS; rejected, stopped
 y4     e796052  cts          +0.005     0.000     +0.015       not run   not run   n/a          leaf band: skew 72.9 ps SS, 56.8 TT, 50.0 FF; SLVT 1.29%; 11,610 cells added
 y4     e796052  groute       +0.023     0.000     +0.015       0         not run   n/a          trunk estimate 92.46%; drop 0.88% VDD, 0.97% VSS; 585 cells added
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
@@ -38,4 +39,4 @@ y4     e796052  groute       +0.023     0.000     +0.015       0         not run
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 (runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
 detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
-``y2-closure.rst`` (runs y1 to y4, e1 and trial t3).
+``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4).

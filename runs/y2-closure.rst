@@ -313,8 +313,8 @@ guides and 484.2 um of pin drops). The next tree change builds each gated
 group with one or two levels and no delay chain on the root; it has not
 been tried, and is to be judged by this estimate at global route.
 
-Trial t3: each gated group in one level (rejected)
---------------------------------------------------
+Trials t3 and t4: fewer levels in the gated groups (rejected)
+-------------------------------------------------------------
 
 A trial tree stage on y3's placement (not committed) took up the tree
 builder's cells below each of the 29 clock gates (756 cells, dummy loads
@@ -327,3 +327,17 @@ band then held only 37 of the leaves it moved, and the registers spread from
 and global route; its trunk share was not measured. The gated groups'
 arrivals need a tree of their own depth, so fewer levels there call for a
 delay placed ahead of the gate rather than below it; that has not been tried.
+
+Trial t4 (on y4's placement, not committed) kept the tree builder's root
+buffer below each gate and hung the new cluster buffers on it, so that each
+group kept two buffer levels (727 cells taken up, 207 buffers added). The
+gates then came inside their windows after five rounds (44.4 ps of miss in
+all at the last round, against 72.6 ps on y3), but the registers behind the
+gates spread: the earliest came at 270.2 ps against a mean of about 348 ps,
+and after the leaf band the registers lay 270.2 to 381.7 ps apart (111.5 ps)
+at SS. A cluster buffer beside the root clocks its registers far earlier
+than one at the group's edge, which the H-tree had balanced. The trial
+stopped on an error in its report step (ORD-2018, a pin of a removed cell)
+and was not taken further. The gated groups' trees stay as the tree
+builder makes them, and the trunk share stays listed as a miss at y4's
+estimate of 92.46%.
