@@ -9,7 +9,7 @@ VIEWS := $(B)/views
 FIRST_CORNER := $(firstword $(STA_CORNERS))
 PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: cts groute route eco finish cts-checks groute-checks backend-checks backend-checks-bad
+.PHONY: cts groute route eco finish cts-checks groute-checks backend-checks backend-checks-bad eco-checks
 
 cts: $(B)/8_cts.odb
 groute: $(B)/9_groute.odb
@@ -95,8 +95,14 @@ cts-checks: $(B)/reports/8_cts_rules.json $(foreach corner,$(STA_CORNERS),$(B)/r
 	python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(foreach corner,$(STA_CORNERS),$(B)/reports/8_cts_latencies_$(corner).txt) || status=1; \
 	exit $$status
 
+# the ECO stage routed its nets without violation and was timed at every
+# corner (it fails when the stage fell back to the routed database)
+eco-checks: $(B)/reports/eco_after.txt
+	python3 $(CHECKS)/eco.py $(BACKEND_SETTINGS) -- $(B)/reports
+
 # every check must fail on a copy of its input with one fault put in
-backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt)
+backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt) \
+  $(B)/reports/eco_after.txt
 	@mkdir -p $(B)/bad
 	python3 $(CHECKS)/tamper.py $(B)/bad $(B)/reports/final_rules.json $(B)/reports/final_latencies_$(FIRST_CORNER).txt
 	@for fault in trunk padding track slvt; do \
@@ -106,13 +112,17 @@ backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS
 	then echo "the check passed a skewed tree"; exit 1; fi
 	@if python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(B)/bad/macro_window.txt; \
 	then echo "the check passed a macro clocked after the register mean"; exit 1; fi
+	python3 tests/cases/eco_faults.py $(B)/reports $(B)/bad
+	@for fault in fallback violations corner; do \
+	  if python3 $(CHECKS)/eco.py $(BACKEND_SETTINGS) -- $(B)/bad/eco_$$fault >$(B)/bad/eco_$$fault.log 2>&1; \
+	  then echo "the ECO check passed reports with the fault $$fault"; exit 1; fi; done
 	@echo "every check failed on its faulty input"
 
 # sign-off
 # The own checks run beside the command, each whatever the others give. A
 # miss of either kind must stand in signoff/pending, an own check's under its
 # target's name.
-OWN_CHECKS := checks backend-checks backend-checks-bad sim-checks sim-checks-bad views-checks views-checks-bad
+OWN_CHECKS := checks backend-checks backend-checks-bad eco-checks sim-checks sim-checks-bad views-checks views-checks-bad
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 
 .PHONY: signoff own-checks

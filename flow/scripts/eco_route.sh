@@ -3,10 +3,23 @@
 # (a pin without access point, on a net the change did not touch), the pins
 # it names are added to reports/eco_access_pins.txt and the stage runs again
 # from 10_eco_place.odb, up to ECO_ROUTE_TRIES times.
+# When no try finishes, the stage falls back to the routed database without
+# the change, so that sign-off still reads the routed design, and writes why
+# to reports/eco_route_failed.txt; the own check eco-checks then fails.
 set -u
 build=${BUILD_DIR:?}
 pins=$build/reports/eco_access_pins.txt
-rm -f "$pins"
+failed=$build/reports/eco_route_failed.txt
+rm -f "$pins" "$failed"
+
+fall_back() {
+  {
+    echo "ECO route failed: $1"
+    echo "10_eco.odb is a copy of 9_route.odb, without the ECO's changes"
+  } | tee "$failed"
+  cp "$build/9_route.odb" "$build/10_eco.odb" || exit 1
+  exit 0
+}
 for try in $(seq 1 "${ECO_ROUTE_TRIES:?}"); do
   log=$build/logs/eco_route_try$try.log
   echo "eco_route try $try"
@@ -19,15 +32,12 @@ for try in $(seq 1 "${ECO_ROUTE_TRIES:?}"); do
   tail -n 20 "$log"
   found=$(grep -oP 'DRT-1231\]?\s*Pin \K\S+(?= does not have access point)' "$log" | sort -u)
   if [ -z "$found" ]; then
-    echo "eco_route try $try failed (status $status) without DRT-1231"
-    exit 1
+    fall_back "try $try stopped (status $status) without DRT-1231; see logs/eco_route_try$try.log"
   fi
   if [ -f "$pins" ] && grep -qxF -f <(printf '%s\n' $found) "$pins"; then
-    echo "eco_route try $try: a pin without access point again after its net was taken up: $found"
-    exit 1
+    fall_back "try $try: a pin without access point again after its net was taken up: $(echo $found)"
   fi
   printf '%s\n' $found >>"$pins"
   echo "eco_route try $try: pins without access point: $found"
 done
-echo "eco_route: DRT-1231 after $ECO_ROUTE_TRIES tries"
-exit 1
+fall_back "DRT-1231 after $ECO_ROUTE_TRIES tries; pins named: $(echo $(cat "$pins"))"
