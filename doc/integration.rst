@@ -278,14 +278,17 @@ Views
 -----
 
 All views come from one database, the final database of the release run,
-whose name the release fills in. ``make views`` builds them in
-``$(BUILD_DIR)/views/`` after the finish stage. It runs one OpenROAD session
-of ``flow/scripts/views.tcl`` for each corner that ``STA_CORNERS``
-(``flow/backend_settings.mk``) names, and the chip needs SS, TT and FF. A
-session extracts the routed database with
-OpenRCX and the kit's rules, writes the SPEF, and writes a Liberty timing
-model from the functional constraints. The first corner's session also
-writes the netlist, the abstract and the SDC.
+which the README's section on the release names. ``make views`` builds them
+in ``$(BUILD_DIR)/views/`` after the finish stage. It runs one OpenROAD
+session of ``flow/scripts/views.tcl`` for each corner that ``STA_CORNERS``
+(``flow/backend_settings.mk``) names: SS, TT and FF. A session reads only its
+own corner's Liberty, extracts the routed database with OpenRCX and the kit's
+rules, writes the SPEF, and writes a Liberty timing model from the functional
+constraints without their driving cells, so that no view carries another
+corner's delays. A Liberty view reaches the views folder only once its port
+setup, hold and clock-to-output agree with the block's own timing at that
+corner (``flow/scripts/liberty.py compare``, report
+``reports/views_liberty_<corner>.txt``).
 
 ======================== ========================= =================================================
 View                     File                      Source
@@ -294,20 +297,27 @@ GDS                      ``rwe.gds``               finish stage, the routed DEF 
                                                    kit's cell layouts by KLayout
 LEF abstract             ``rwe.lef``               pins in placement order, M9 supply pins,
                                                    obstructions with the reserved tracks open
+                                                   (``flow/scripts/abstract.py``)
 Liberty                  ``rwe_<corner>.lib``      ``write_timing_model`` at each corner, from the
-                                                   corner's SPEF
+                                                   corner's SPEF, in a session of its own
 scan-inserted netlist    ``rwe.v``                 the final database without fill and tap cells
+scan chains              ``rwe_chains.txt``        each chain traced from ``scan_in`` to
+                                                   ``scan_out`` in the final database: ports,
+                                                   length, clock domains, lockup latches and the
+                                                   order of its flops (``flow/scripts/chains.py``)
 SPEF                     ``rwe_<corner>.spef``     OpenRCX at each corner
-SDC, ``func``            ``rwe.sdc``               the functional constraints as read by OpenSTA,
-                                                   without the driving cells
+SDC                      ``rwe_func.sdc``,         each mode's constraints as OpenSTA holds them
+                         ``rwe_shift.sdc``         after reading them, without the driving cells
 ======================== ========================= =================================================
 
-When ``STA_CORNERS`` names only SS and FF, as it did for run x1, no TT view
-is written. ``make views`` writes no chain description (the flow records only each
-chain's length, in ``reports/scan_chains.txt``) and no SDC of the ``shift``
-mode. The files in ``flow/constraints/`` read the sign-off command's own
-Tcl, so they cannot be handed over as they are. These views are not part of
-the hand-off until the flow writes them.
+The files in ``flow/constraints/`` read the sign-off command's own Tcl, so
+the SDC views, which OpenSTA writes out after reading them, are the ones to
+hand over. The own check ``views-checks`` (``flow/checks/lef.py``) reads the
+abstract against the netlist, the final DEF and the kit's technology LEF:
+no obstruction or pin shape on a reserved track, every port once, pin sides
+and order as in this document, supply pins on M9. ``views-checks-bad`` shows
+it failing on eight faulty abstracts, and the Liberty comparison failing on
+a view with a hold arc cut short and on one with an early arc made late.
 
 Estimates
 ---------

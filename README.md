@@ -104,9 +104,12 @@ models need Debian's `rumur`.
 It runs `signoff run signoff/rwe.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement with its checks, `signoff run --early` on
 the placed database, the floorplan and scan check, and the four-state reset
-simulation. `.ci/run` installs what it uses and runs the same command. It
-takes about 45 minutes on 8 threads, most of it in timing-driven global
-placement and the constraint checks of both modes.
+simulation. `.ci/run` installs what it uses and runs the same command.
+`make ci` runs its parts side by side in three jobs of two threads (eight
+threads at most); one whole `make ci` took 33:02 in a clean clone on this
+machine with other runs beside it, against 44:35 before the parts ran side
+by side (`runs/c2-ci.rst`), and the CI service reported 744 s for its run at
+0f3f2a6. Most of it is timing-driven global placement.
 
 ## Sign-off
 
@@ -114,8 +117,10 @@ placement and the constraint checks of both modes.
 
 It builds every stage from synthesis to the routed database, GDS and views
 (in `build/rwe/views/`: GDS, LEF abstract with the reserved M6 and M7 tracks
-free and the pins in placement order, Liberty for SS and FF, the
-scan-inserted netlist, SPEF for SS and FF, SDC), then runs
+free and the pins in placement order, Liberty and SPEF for SS, TT and FF,
+each corner in a session of its own, the scan-inserted netlist, the scan
+chain description, and the SDC of both modes; `doc/integration.rst`, section
+Views), with the ECO stage on the routed database before the finish, then runs
 `signoff run signoff/rwe.toml` in full (both modes, every corner) beside the
 project's own checks:
 
@@ -123,13 +128,16 @@ project's own checks:
 |---|---|---|
 | floorplan, scan and constraints | `checks` | outline, utilization, macros, chains, both modes' constraints |
 | rule figures, SLVT, skew | `backend-checks` | trunk wire on M6 and M7, padded cells, reserved tracks, SLVT share, core skew |
+| ECO stage | `eco-checks` | the ECO's nets routed with no violation and no fall-back to the unchanged routed database; timing after it read at every corner |
+| LEF abstract | `views-checks` | no shape on a reserved track, every port once, pin sides and order, supply pins on M9 (each Liberty view is compared with the block's own port timing as `make views` builds it) |
 | scan shift | `scan-sim` | every chain shifts a pattern with its length and polarity |
 | four-state reset | `reset-sim` | no control output unknown after reset (Icarus) |
 | feedthrough | `feedthrough-sim` | 576 bits, exactly two cycles, RTL and final netlist |
 | loop latency | `loop-latency` | at most 7 cycles in the bench |
 
-`backend-checks-bad` and `sim-checks-bad` run each own check on a faulty
-input and fail unless every one fails. A miss of either kind stands in
+`backend-checks-bad`, `sim-checks-bad` and `views-checks-bad` run each own
+check on a faulty input and fail unless every one fails (`eco-checks` is
+run on three faulty report sets inside `backend-checks-bad`). A miss of either kind stands in
 `signoff/pending` with its figure. `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`, which run x1 wrote. In run p1 the stages through
 global route took 1.5 hours on 8 threads; in run x1 detailed routing took
