@@ -34,9 +34,13 @@ t3     trial    cts          n/a        n/a       n/a          not run   not run
 t4     trial    cts          n/a        n/a       n/a          not run   not run   n/a          gated groups with root kept: registers 111.5 ps apart at SS; rejected, stopped
 y4     e796052  cts          +0.005     0.000     +0.015       not run   not run   n/a          leaf band: skew 72.9 ps SS, 56.8 TT, 50.0 FF; SLVT 1.29%; 11,610 cells added
 y4     e796052  groute       +0.023     0.000     +0.015       0         not run   n/a          trunk estimate 92.46%; drop 0.88% VDD, 0.97% VSS; 585 cells added
+r1     544e749  groute       +0.023     0.000     +0.015       0         not run   n/a          release run from an empty folder: every figure equals y4's
+r1     544e749  droute       +0.011     0.000     -0.001       0         0         n/a          clean after pass 7, 10,609 s, 35.7 GB; extracted: FF hold -0.6 ps, 306 slew pins
+r1     544e749  eco          n/a        n/a       n/a          n/a       n/a       n/a          16 changes; route stopped by hand at 873.8 s (session time), fell back to 9_route
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 (runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
 detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
-``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4).
+``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4), ``r1-release.rst``
+(the release run r1).

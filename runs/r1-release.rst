@@ -1,0 +1,126 @@
+Run r1: the release run of 1.0
+==============================
+
+Run r1 is one ``make signoff`` from an empty build folder on a new machine:
+every stage from synthesis to the routed database, the ECO stage, the
+finish, the views and the own checks, beside ``signoff run
+signoff/rwe.toml`` in full. RTL at 9b5613a. Command::
+
+  make signoff SIGNOFF_FLAGS="--record"
+
+make started at commit 0f3f2a6. Two commits landed while the early stages
+ran, before make reached the stages that read their files: 544e749 changed
+``flow/scripts/eco_route.sh`` (the fall-back when no try of the ECO's route
+finishes) and added the own check ``eco-checks``, which the own checks' make
+reads when it starts; 4cce4c6 changed documents only. Every script that r1
+ran is that of 544e749, and no stage was reused from an earlier run.
+
+Stages through global route
+---------------------------
+
+8 threads, one OpenROAD or Yosys session a stage:
+
+=============== ========= ============
+Stage           Time (s)  Peak memory
+=============== ========= ============
+synthesis       103.5     0.4 GB
+floorplan       14.6      0.5 GB
+macros          13.9      0.4 GB
+pins            11.3      0.4 GB
+grid            30.7      0.5 GB
+scan            11.1      0.5 GB
+placement       792.5     1.1 GB
+clock tree      2,512.8   3.2 GB
+global route    1,102.4   3.9 GB
+=============== ========= ============
+
+The floorplan gives a die of 297.984 x 149.040 um and a core of 296.904 x
+147.960 um (43,930 um2) at a starting utilization of 48.08%. Synthesis gives
+78,012 standard cells (14,166 flops, 29 clock gates, 5,682 buffers, which
+placement removes); placement 80,057 (taps aside), the tree stage 91,667 and
+global route 92,252.
+
+Every figure of the tree stage and of global route equals that of run y4
+(e796052, ``runs/y2-closure.rst``), which ran the same scripts: SS setup
++5.0 ps and hold +29.4 / +21.9 / +14.5 ps at SS / TT / FF after the tree;
+registers 317.1 to 389.6 ps at SS (72.5 ps apart) in the tree stage's own
+report, every macro 5.6 to 33.1 ps ahead of the register mean; global route
+without overflow (28.70% of resources), SS setup +23.3 ps and hold +33.4 /
++21.6 / +14.8 ps after repair, 585 cells added.
+
+Trunk pins by kind
+------------------
+
+``8_cts.odb`` of r1, read by a one-off script outside the flow (the tracing
+of ``flow/scripts/dump_rules.py``): 210 trunk nets with 916 load pins, 1,126
+pins with their drivers. The gated groups hold 477 of the loads. Of the
+ungated loads, 343 are the tree builder's buffers (244 of them leaf buffers),
+29 the clock gates, 24 the macros' clock buffers, 16 the root's delay
+buffers, 11 the control tree's chain, and 16 dummy loads. The tree builder
+inserted 365 dummy loads in all, but only 22 stand on trunk nets; the rest
+are on leaf nets, which the rule does not count, so leaving dummy loads out
+would lift the estimate by about one point only.
+
+Detailed route
+--------------
+
+14 threads, 10,609 s for the stage, peak 35.7 GB, nothing else running
+beside it. No violation after the seventh pass:
+
+===== ========== ============
+Pass  Minutes    Violations
+===== ========== ============
+0     50.6       30,338
+1     56.9       5,373
+2     35.9       3,819
+3     21.5       223
+4     3.6        16
+5     0.6        5
+6     0.6        5
+7     2.7        0
+===== ========== ============
+
+Against x1 (``runs/x1-signoff.rst``: 29,030 after pass 0, 135 after pass 3,
+8,334 s), r1's passes 0 to 3 took 55 minutes more. ``check_antennas``: 0
+violations. Wire: 913,316 um, of which M2 151,540, M3 328,232, M4 194,312,
+M5 127,480, M6 96,839 and M7 14,911 um; 1,033,327 vias.
+
+ECO stage
+---------
+
+``eco_extract`` extracted the routed database (75.9 s), and ``eco`` timed it
+on those parasitics at every corner (479.5 s, 6.6 GB). Before the change:
+
+====== =========== ============ ==================================
+Corner Setup (ps)  Hold (ps)    Note
+====== =========== ============ ==================================
+SS     +10.9       +13.4
+TT     +153.4      +8.7
+FF     +218.3      -0.6         one endpoint, -0.6 ps in all
+====== =========== ============ ==================================
+
+It counted 306 pins over their slew limit at some corner, behind only three
+drivers; four rounds of sizing took each of them up one step and buffered
+two, without clearing the misses. Setup and hold repair followed: 16
+instances new or resized, 14 cells more; 15 of the 29 nets whose pins
+changed lost their wires, and 28 unrouted nets got guides.
+
+``eco_route`` was stopped by hand 873.8 s in. Its router had spent about 6
+minutes on pin access and 8 minutes on the first fifth of its first pass
+(0 violations so far, 32.8 GB), so that pass alone would have taken about
+40 minutes, as in run e1, and the sign-off would not have ended inside the
+session. ``eco_route.sh`` then fell back as it is written to: it wrote
+``reports/eco_route_failed.txt`` ("try 1 stopped (status 143) without
+DRT-1231") and copied ``9_route.odb`` to ``10_eco.odb``, so the finish and
+the sign-off read the routed database without the ECO's 16 changes. The
+own check ``eco-checks`` fails on that, and stands in ``signoff/pending``.
+The ECO's route has still not been run to its end on a routed database.
+
+Finish and sign-off
+-------------------
+
+The finish stage (fill, DEF, GDS and picture) took 55.6 s. ``eco_report``
+timed the final database on new extraction, with the figures of the table
+above (the database is the routed one) and 306 pins over their slew limit at
+some corner. ``signoff run signoff/rwe.toml`` started at 00:05 beside the
+own checks; its verdict follows in this record once it has ended.
