@@ -7,6 +7,11 @@ filler_placement $::env(FINISH_FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# No later stage may leave a net under a port's name that is not the port's
+# net (see rename_port_named_nets); the netlists are written from this
+# database.
+puts "nets renamed at the finish: [rename_port_named_nets]"
+
 # The database and DEF are written before any extraction, which would drop
 # the router's patches.
 write_db $build/final.odb

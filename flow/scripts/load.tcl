@@ -148,3 +148,44 @@ proc guide_over_pins {net} {
     odb::dbGuide_create $net $layer $layer $area 0
   }
 }
+
+# Nets that bear a port's name without being that port's net. Buffer removal
+# at placement merges the nets of output ports that carry the same value, and
+# buffer_ports then gives each port a net of its own, so the merged net keeps
+# a port's name while another net reaches the port. write_verilog writes such
+# a net under the port's name, which ties the two together in the netlist
+# (run r1: m_path_tkeep[8] driven twice and looped through its own output
+# buffer, so signoff's structure and equiv failed although the layout was
+# right). Each such net is renamed; the count is returned.
+proc rename_port_named_nets {} {
+  set block [ord::get_db_block]
+  set renamed {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getName] ne $name} {
+      continue
+    }
+    set own 0
+    foreach other [$net getBTerms] {
+      if {[$other getName] eq $name} {
+        set own 1
+      }
+    }
+    if {$own} {
+      continue
+    }
+    set index 0
+    set new ${name}_internal
+    while {[$block findNet $new] ne "NULL"} {
+      incr index
+      set new ${name}_internal$index
+    }
+    $net rename $new
+    lappend renamed "$name -> $new"
+  }
+  foreach line $renamed {
+    puts "net renamed, it bore a port's name: $line"
+  }
+  return [llength $renamed]
+}

@@ -67,6 +67,7 @@ foreach inst $guided {
 source [file join [file dirname [info script]] stitch.tcl]
 
 buffer_ports
+puts "nets renamed after buffering the ports: [rename_port_named_nets]"
 
 estimate_parasitics -placement
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
