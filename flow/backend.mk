@@ -134,11 +134,11 @@ own-checks: views
 	  then echo "$$target pass"; else echo "$$target fail"; fi | tee -a $(B)/reports/own_checks.txt; done
 
 signoff: $(B)/final.odb $(B)/reports/eco_after.txt
-	@$(MAKE) --no-print-directory own-checks >$(B)/logs/own_checks.log 2>&1 & own=$$!; \
+	@$(MAKE) --no-print-directory own-checks >$(B)/logs/own_all.log 2>&1 & own=$$!; \
 	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; \
 	if [ ! -s $(B)/reports/own_checks.txt ]; then \
-	  echo "the own checks wrote no report; see $(B)/logs/own_checks.log"; exit 1; fi; \
+	  echo "the own checks wrote no report; see $(B)/logs/own_all.log"; exit 1; fi; \
 	cat $(B)/reports/own_checks.txt; \
 	for target in $$(awk '$$2 == "fail" {print $$1}' $(B)/reports/own_checks.txt); do \
 	  if grep -q "^$$target[[:space:]]" signoff/pending 2>/dev/null; \
