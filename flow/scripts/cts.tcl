@@ -11,18 +11,22 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cells_before [llength [$block getInsts]]
 
-# scan enable and ties
-# Case analysis holds scan_en in both modes, so placement leaves its thousands
-# of loads on one unbuffered net, and one tie cell can drive a thousand macro
-# pins across the core. Both are buffered or split here, because the router
-# cannot take such nets.
-unset_case_analysis [get_ports scan_en]
+# scan enable, test mode and ties
+# Case analysis holds scan_en and test_mode in both modes, so placement
+# leaves their loads unbuffered: scan_en's thousands, and the 282 loads of
+# test_mode's inverter, which run r1 signed off with a slew of 5.7 ns (306
+# pins over Liberty's 320 ps at every corner, all in its cone). One tie cell
+# can also drive a thousand macro pins across the core. All are buffered or
+# split here, with both ports free, because sign-off judges their slew and
+# the router cannot take such nets.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1 $tie
 }
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 
 # macro clock pins
 # The tree builder gives macros a tree of their own, clocked far ahead of the
