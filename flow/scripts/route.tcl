@@ -72,7 +72,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100
-  repair_hold $::env(CTS_HOLD_MARGIN_PS)
+  repair_hold $::env(GRT_HOLD_MARGIN_PS)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
