@@ -123,4 +123,86 @@ The finish stage (fill, DEF, GDS and picture) took 55.6 s. ``eco_report``
 timed the final database on new extraction, with the figures of the table
 above (the database is the routed one) and 306 pins over their slew limit at
 some corner. ``signoff run signoff/rwe.toml`` started at 00:05 beside the
-own checks; its verdict follows in this record once it has ended.
+own checks.
+
+Items that had ended when this part was written (the SDC audits, ``clocks``,
+``electrical`` and ``routing`` were still running; the verdict follows below
+once it is in):
+
+=========== ======= ========================================================
+Check       Result  Tool's figure or reason
+=========== ======= ========================================================
+lock, size, pass    also placement, lvs, grid, macros, parasitics, corners,
+design,             gatesim (24 of 24), power, mutants, drc (90 of 450
+bench,              windows, as drawn by the tool)
+crossings,
+coverage
+slack       FAIL    hold/func/FF and hold/shift/FF: -0.587 ps, 1 of 30,066
+                    endpoints, u_lane1.u_row_capture.head_data[62]/QN to
+                    u_lane1.u_row_response.entry[62]/D; the other five
+                    failing items are x1's pending rows, under which nothing
+                    fails any more ("remove the row")
+ir          FAIL    only x1's two pending rows ("remove the row"): drop
+                    VDD 1.02% (7.12 mV), VSS 0.97% (6.78 mV), both under 2%
+structure   FAIL    a loop (_076323_, place6575) and a net with drivers that
+                    can fight (m_path_tkeep[8])
+equiv       FAIL    8 of 1,300 outputs differ from the synthesized netlist
+                    (m_path_tkeep[8] to [15]); loops through m_path_tkeep[8]
+                    and net16835 only in the final netlist
+rtl         FAIL    the same 8 outputs and loops; 22 of 14,187 registers'
+                    next states differ or are undecided
+                    (u_lane0.u_count.live, u_lane2.u_count.live,
+                    u_counters.walk_done_pulse[1] and [3] among them)
+=========== ======= ========================================================
+
+Signoff's timing, worst slack by mode and corner (ps):
+
+======= ====== =========== ============
+Mode    Corner Setup       Hold
+======= ====== =========== ============
+func    SS     +10.9       +13.3
+func    TT     +153.7      +8.7
+func    FF     +218.5      -0.6
+shift   SS     +4,799.3    +13.3
+shift   TT     +4,846.7    +8.7
+shift   FF     +4,874.6    -0.6
+======= ====== =========== ============
+
+Against x1: setup at SS went from -16.1 to +10.9 ps, hold at SS and TT from
+-6.8 and -3.2 to +13.3 and +8.7 ps, hold at FF from -5.2 ps (77 endpoints)
+to -0.6 ps (one endpoint), and the static drop from 3.43% / 2.19% to 1.02% /
+0.97%.
+
+Causes found in r1's reports, and their fixes (committed after r1, not yet
+run):
+
+* The netlist fault. ``final.odb`` holds a net named ``m_path_tkeep[8]``
+  that is not the port's net: the inverter ``_076323_`` drives it into
+  ``place6575``, whose output feeds the output buffers of
+  ``m_path_tkeep[8]`` to ``[15]``, and the port itself is on the net
+  ``m_path_tkeep[8]16838``. The layout is right (lvs passes), but
+  ``write_verilog`` writes the first net under the port's name, which joins
+  the two: a second driver on the port and a loop through it. Placement made
+  it: its buffer removal merged the nets of the eight equal outputs, and
+  ``buffer_ports`` gave each port a new net and left the merged one under
+  the first port's name (``7_place.odb`` also had ``scan_out[0]`` on a tie
+  net; ``6_scan.odb`` had none). x1 kept the synthesis buffers and passed.
+  Fix: ``rename_port_named_nets`` (``flow/scripts/load.tcl``) after
+  ``buffer_ports`` and again at the finish; on r1's ``7_place.odb`` it
+  renames the two nets, and the netlist then writes them apart. The 22
+  register differences of ``rtl`` were not traced: the cones of the named
+  registers do not read the looped nets, and ``equiv`` matched every
+  register of the final netlist with the synthesized one. They stand as a
+  listed miss until a run with the fix shows whether they remain.
+* The slew misses. All 306 pins lie in the cone of ``test_mode``'s inverter
+  ``_091016_`` (INVx1, 282 loads; 5.7 ns at its loads) and of two NAND gates
+  behind it. Case analysis holds ``test_mode`` in both modes, so no repair
+  saw the net, and since placement removes the synthesis buffers nothing
+  buffered it. Fix: the tree stage frees ``test_mode`` with ``scan_en`` for
+  its ``repair_design``; a trial of that step on r1's placement buffered the
+  inverter's net down to one load (506 buffers on the two ports' nets).
+* The FF hold miss. Global route left +14.8 ps at FF and extraction -0.6 ps;
+  r1 lost 20.1, 12.9 and 15.4 ps at SS, TT and FF on the way. Fix: the
+  global-route repair aims 20 ps above (``GRT_HOLD_MARGIN_PS``), the tree
+  stage still 15. The ECO stage, had its route run to the end, would have
+  repaired this endpoint with a margin of 5 ps.
