@@ -206,3 +206,35 @@ run):
   global-route repair aims 20 ps above (``GRT_HOLD_MARGIN_PS``), the tree
   stage still 15. The ECO stage, had its route run to the end, would have
   repaired this endpoint with a margin of 5 ps.
+
+Own checks
+----------
+
+Run by ``make own-checks`` beside the sign-off. As they stood when this part
+was written:
+
+* ``checks``: pass (floorplan, scan, both modes' constraints).
+* ``backend-checks``: FAIL on two figures. Trunk share 90.99% of 7,989.1 um
+  of clock trunk wire on 210 nets, against 95% (x1: 85.84% of 13,352 um; the
+  estimate at global route was 92.46%). Core skew at SS 86.6 ps over 13,979
+  registers (297.4 ps at u_lane3.u_column_capture.spare_data[98] to 383.9 ps
+  at u_lane3.u_column_response.retry_tag[2], mean 330.8 ps), against 80; at
+  TT 70.8 ps and at FF 63.6 ps, the same register latest at every corner.
+  The tree stage had estimated 72.5 ps at SS; routing spread the registers
+  by 14 ps more, and why that one register's leaf came out late is not yet
+  traced. Passed: no padded cells abutting (21,669 padded cells), no shape
+  on any of the 583 reserved M6 and 1,164 reserved M7 tracks (177,770 shapes
+  read), SLVT 1.64% (1,512 of 92,252 cells), every macro 4.3 to 34.0 ps
+  ahead of the register mean at every corner (window -40 to 0 ps).
+
+A fault of this run's own making: ``flow/scripts/load.tcl`` was edited in
+the checkout while the own checks ran and restored from a stash four
+minutes later. The rules of the ECO's extraction, the views and the timing
+reports depend on the common scripts by date, not by content, so make rebuilt
+``9_route.spef``, then the ECO's repair (its signature reads that SPEF, whose
+header carries a date) and the views; the repair gave a database on which
+the ECO route's signature was unchanged, so nothing after it was rebuilt,
+and the sign-off reads ``final.odb``, ``final.gds`` and the synthesized
+netlist, none of which changed. Those date-based rules break the project's
+rule that a stage is redone when its inputs' content changes; they are
+listed to be moved to content signatures.
