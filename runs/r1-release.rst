@@ -220,9 +220,13 @@ was written:
   registers (297.4 ps at u_lane3.u_column_capture.spare_data[98] to 383.9 ps
   at u_lane3.u_column_response.retry_tag[2], mean 330.8 ps), against 80; at
   TT 70.8 ps and at FF 63.6 ps, the same register latest at every corner.
-  The tree stage had estimated 72.5 ps at SS; routing spread the registers
-  by 14 ps more, and why that one register's leaf came out late is not yet
-  traced. Passed: no padded cells abutting (21,669 padded cells), no shape
+  The tree stage had estimated 72.5 ps at SS. Only two registers lie above
+  368.3 ps: u_lane3.u_column_response.retry_tag[1] and [2], both at 383.9
+  ps. They are loads of the leaf clkbuf_leaf_169_clk_regs (BUFx8, 32 loads)
+  and sit about 30 um west of it, at the far end of its net; without them
+  the registers span 297.4 to 368.3 ps (70.9 ps). The tree stage times
+  clock wires with M5's resistance, and a leaf net is routed on M2 to M4,
+  so the far loads of a wide leaf come out later than it estimated. Passed: no padded cells abutting (21,669 padded cells), no shape
   on any of the 583 reserved M6 and 1,164 reserved M7 tracks (177,770 shapes
   read), SLVT 1.64% (1,512 of 92,252 cells), every macro 4.3 to 34.0 ps
   ahead of the register mean at every corner (window -40 to 0 ps).

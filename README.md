@@ -212,8 +212,10 @@ Open (each in `signoff/pending`, figures of run r1, `runs/r1-release.rst`):
   It has still not routed to its end on a routed database. A full `make
   signoff` with the ECO takes about seven hours on this machine.
 - Core skew: 86.6 ps at SS after routing against the tree stage's 72.5 ps
-  estimate; the latest register is u_lane3.u_column_response.retry_tag[2]
-  at every corner. Not yet traced.
+  estimate. The two latest registers (u_lane3.u_column_response.retry_tag[1]
+  and [2], 383.9 ps) are the far loads of one leaf of 32, 30 um from its
+  buffer; without them the spread is 70.9 ps. The tree stage times leaf
+  wires with M5's resistance, where the router puts them on M2 to M4.
 - Clock trunk share: 90.99% against 95%, the fifth attempt (x1 85.84%
   measured; estimates y1 92.27%, y2 90.63%, y4 92.46%). 477 of the trunk's
   916 load pins lie in the 29 gated groups' H-trees and 244 are leaf
