@@ -242,3 +242,24 @@ and the sign-off reads ``final.odb``, ``final.gds`` and the synthesized
 netlist, none of which changed. Those date-based rules break the project's
 rule that a stage is redone when its inputs' content changes; they are
 listed to be moved to content signatures.
+
+The remaining own checks: ``backend-checks-bad`` pass (every check failed on
+its faulty input, the ECO check on three report sets among them),
+``views-checks`` and ``views-checks-bad`` pass, ``eco-checks`` FAIL (the
+fall-back above), ``sim-checks`` FAIL: ``scan-sim`` could not compile the
+netlist ("uwire m_path_tkeep must have a single driver, found (2)", the
+port-net fault), and make stopped there, so ``reset-sim``,
+``feedthrough-sim`` and ``loop-latency`` did not run on r1.
+``sim-checks-bad`` FAIL: ``sim_faults.py`` found no buffer driving
+``scan_out[0]``, which the netlist reached through an ``assign`` (four
+ports did).
+
+A trial on r1's final database (not a run of the flow): the nets were
+renamed as ``rename_port_named_nets`` now does (five nets: the net under
+``m_path_tkeep[8]``'s name, and four port nets that take their port's
+name), and the netlist written from it has no ``assign`` and drives
+``m_path_tkeep[8]`` from its output buffer alone. On that netlist
+``scan-sim`` passed (16 chains, 14,162 flops, 1,046 shift cycles),
+``feedthrough-sim`` passed (2 cycles on all 576 bits, RTL and netlist),
+and ``sim_faults.py`` wrote its faulty inputs. The sign-off command was not
+run on it.

@@ -156,7 +156,8 @@ proc guide_over_pins {net} {
 # a net under the port's name, which ties the two together in the netlist
 # (run r1: m_path_tkeep[8] driven twice and looped through its own output
 # buffer, so signoff's structure and equiv failed although the layout was
-# right). Each such net is renamed; the count is returned.
+# right). Each such net is renamed, and each port's own net then takes the
+# port's name where it can; the count of renamed nets is returned.
 proc rename_port_named_nets {} {
   set block [ord::get_db_block]
   set renamed {}
@@ -184,8 +185,22 @@ proc rename_port_named_nets {} {
     $net rename $new
     lappend renamed "$name -> $new"
   }
+  # A port's own net takes the port's name where it is free and the net
+  # reaches no other port, so that the netlist connects the port directly and
+  # needs no assign (sim_faults.py finds the buffer that drives a port).
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1 ||
+        [$block findNet $name] ne "NULL"} {
+      continue
+    }
+    set old [$net getName]
+    $net rename $name
+    lappend renamed "$old -> $name"
+  }
   foreach line $renamed {
-    puts "net renamed, it bore a port's name: $line"
+    puts "net renamed: $line"
   }
   return [llength $renamed]
 }
