@@ -63,10 +63,10 @@ run and commit that made it.
 | Power | (recorded) | not yet recorded for r1 (x1: 216.65 mW at TT) | r1, 544e749 |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | signoff bench passes (16 of 16); figure not yet recorded for r1 (x1: 4,000) | r1, 544e749 |
 | Throughput, cache on, low hit rate | >= 3,900 (design review S5) | figure not yet recorded for r1 (x1: 3,969) | r1, 544e749 |
-| Loop latency | <= 7 cycles | own check not yet run on r1 (x1: 6 cycles) | r1, 544e749 |
-| Feedthrough | exactly two cycles | own check not yet run on r1 (x1: 2 cycles on all 576 bits) | r1, 544e749 |
-| Scan chains | 16, within 10% | own check not yet run on r1 (x1: 16 chains shift) | r1, 544e749 |
-| Reset | no control output unknown after reset | own check not yet run on r1 (x1: pass) | r1, 544e749 |
+| Loop latency | <= 7 cycles | not run on r1 (`sim-checks` stopped at `scan-sim`); 6 cycles on x1 | x1, 0d2d862 |
+| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and r1's final netlist with its port nets renamed (trial outside make; in r1's make the check did not run) | r1, 544e749 and 7fc3d3e |
+| Scan chains | 16, within 10% | 16 chains, 14,162 flops, shift with length and polarity in r1's final netlist with its port nets renamed (trial outside make); in r1's make `scan-sim` could not compile the netlist (port-net fault) | r1, 544e749 and 7fc3d3e |
+| Reset | no control output unknown after reset | not run on r1 (`sim-checks` stopped at `scan-sim`); pass on x1 | x1, 0d2d862 |
 | Cells at synthesis | about 45,000 | 78,012 (open: see runs/i1-place.rst) | r1, 544e749 |
 | Cells | about 50,000 placed | 80,057 placed, 91,667 after the tree, 92,252 after global route (taps aside) | r1, 544e749 |
 | `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
