@@ -6,12 +6,12 @@ holds the memory ports of its four lanes, toward the controller of four HBM3
 pseudo-channel pairs. A neighbour slice's 576-bit bus enters each copy on its west
 edge and leaves on its east edge two ``clk`` cycles later, so copies abut east
 to west. The chip's own routing crosses every copy on the reserved tracks of
-M6 and M7. The block is a hard macro of 298.08 x 149.04 um with its origin at
+M6 and M7. The block is a hard macro of 297.984 x 149.040 um with its origin at
 the lower left corner. Signals use M1 to M7, M8 and M9 carry the block's grid,
 and the supply pins are on M9.
 
 Coordinates below are in um from the block's origin, in orientation R0, and
-give pin centres. They were read from the final database of run x1 and follow
+give pin centres. They were read from the abstract of run r1 and follow
 from ``flow/scripts/pins.tcl`` and ``flow/settings.mk``, so a later run with
 the same netlist, floorplan and pin settings places the pins at the same
 points.
@@ -36,11 +36,11 @@ east        576      ``ft_out[575:0]``                        M4     0.192 um
 Each signal pin is a rectangle of 0.024 x 0.192 um that touches its edge and
 reaches 0.192 um into the block, centred on a track of its layer.
 
-Note that the width, 298.08 um, is 4,657.5 pitches of M7 (0.064 um). When
-copies abut, the M7 tracks of every second copy lie half a pitch (0.032 um)
-off the tracks of its neighbours. The chip's M7 track grid over a row must
-therefore follow each copy's own origin. Every other layer has a whole
-number of pitches across the block.
+Note that the width, 297.984 um, is a whole number of pitches of M5 and M7
+(6,208 of 0.048 um and 4,656 of 0.064 um), so the tracks of those layers,
+the reserved ones among them, continue from copy to copy. It is not a whole
+number of the 0.036 um pitch of M1 and M3 (8,277 1/3), so the M3 track grid
+of each copy follows its own origin.
 
 Feedthrough
 ~~~~~~~~~~~
@@ -76,9 +76,9 @@ row port (``req_valid``, ``req_ready``, ``req_tag[0:6]``,
 Lane    First pin (x)     Last pin (x)     Pins
 ======= ================= ================ ======
 0       24.540            68.748           308
-1       92.796            137.004          308
-2       161.052           205.260          308
-3       229.308           273.516          308
+1       92.748            136.956          308
+2       161.004           205.212          308
+3       229.212           273.420          308
 ======= ================= ================ ======
 
 Streams, control and test
@@ -89,14 +89,14 @@ The north edge holds three groups. Buses run from bit 0 at their west end.
 ============ ========= ========= ===== ===============================================
 Group        From (x)  To (x)    Pins  Order from west to east
 ============ ========= ========= ===== ===============================================
-test         72.156    76.908    34    ``scan_en``, ``test_mode``, ``scan_in[0:15]``,
+test         72.108    76.860    34    ``scan_en``, ``test_mode``, ``scan_in[0:15]``,
                                        ``scan_out[0:15]``
-streams      139.404   190.956   359   ``s_query_tvalid``, ``s_query_tready``,
+streams      139.356   190.908   359   ``s_query_tvalid``, ``s_query_tready``,
                                        ``s_query_tdata[0:63]``, ``rst_n``, ``clk``
-                                       (x 149.052), ``m_path_tvalid``,
+                                       (x 149.004), ``m_path_tvalid``,
                                        ``m_path_tready``, ``m_path_tlast``,
                                        ``m_path_tkeep[0:31]``, ``m_path_tdata[0:255]``
-control      215.868   231.276   108   ``axil_rst_n``, ``axil_clk`` (x 216.012), then
+control      215.772   231.180   108   ``axil_rst_n``, ``axil_clk`` (x 215.916), then
                                        the AW, W, B, AR and R channels, each with its
                                        ports in alphabetical order
 ============ ========= ========= ===== ===============================================
@@ -122,14 +122,15 @@ earlier one does the reverse. A skew outside the uncertainty is not covered
 by the views.
 
 Inside the block a chain of delay buffers at the ``axil_clk`` pin brings the
-control registers to the core tree's insertion delay. In run x1 the
-registers' mean clock arrival was:
+control registers to the core tree's insertion delay. In run r1 the
+registers' mean clock arrival on the final database was:
 
 ========= ============================ ================================ ============
 Corner    ``clk``, 13,979 registers    ``axil_clk``, 190 registers      Difference
 ========= ============================ ================================ ============
-SS        359.5 ps                     384.6 ps                         +25.1 ps
-FF        220.0 ps                     217.1 ps                         -2.9 ps
+SS        330.8 ps                     341.0 ps                         +10.1 ps
+TT        247.9 ps                     248.1 ps                         +0.3 ps
+FF        201.2 ps                     194.5 ps                         -6.7 ps
 ========= ============================ ================================ ============
 
 The port budgets count from these mean arrivals, not from the clock pins, so
@@ -211,16 +212,9 @@ The static drop from the chip's supply to any cell must stay within 2% of
 the 0.70 V supply on each rail. The share of that budget that the block's own
 grid takes is analysed with each rail fed over its M9 pins.
 
-Measured in run x1: VDD 3.43%, VSS 2.19%; the grid is being redesigned to
-about 1.6%.
-
-The chip's grid up to the M9 pins keeps the rest of the 2%, about 0.4%
-(2.8 mV) once the block's grid reaches 1.6%.
-
-.. note::
-
-   Release: the figure above is replaced with the one measured in the
-   release run.
+Measured by the sign-off in run r1, the release run: VDD 1.02% (7.12 mV),
+VSS 0.97% (6.78 mV). The chip's grid up to the M9 pins keeps the rest of the
+2%, about 0.98% (6.9 mV) on VDD and 1.03% on VSS.
 
 The power of run x1 on the bench's workload at 1.0 GHz was 216.65 mW at TT,
 about 0.31 A per copy.
@@ -239,11 +233,12 @@ a gap of 0.096 um centred on each reserved track.
 Layer   Direction   Pitch     Positions                    Count    Width
 ======= =========== ========= ============================ ======== =========
 M6      horizontal  0.256 um  y = 0.016 + 0.256 x k        583      0.032 um
-M7      vertical    0.256 um  x = 0.016 + 0.256 x k        1,165    0.032 um
+M7      vertical    0.256 um  x = 0.016 + 0.256 x k        1,164    0.032 um
 ======= =========== ========= ============================ ======== =========
 
-Each reserved track spans the full outline. On the routed database of run
-x1, no shape of the block lay on any of them. The other tracks of M6 and M7
+Each reserved track spans the full outline. On the final database of run
+r1, no shape of the block lay on any of them (177,770 shapes on M6 and M7
+read by the own check ``backend-checks``). The other tracks of M6 and M7
 carry the feedthrough, the clock trunk and the grid's via stacks.
 
 Scan
@@ -269,10 +264,13 @@ shift clock. The clock gates take ``scan_en`` as their test enable.
 ``test_mode`` holds the synchronized resets inactive while the chains shift.
 No capture mode is constrained apart from ``func``.
 
-In run x1 the chains held 885 or 886 flops each, 14,162 in all, with three
-lockup latches (chains 10, 11 and 15 end in 55, 122 and 11 ``axil_clk``
-flops). The own check ``scan-sim`` shifted a pattern through every chain of
-x1's final netlist with the expected length and polarity.
+In run r1 the chains held 885 or 886 flops each, 14,162 in all, with three
+lockup latches (chains 10, 11 and 15 end in 99, 65 and 24 ``axil_clk``
+flops); ``rwe_chains.txt`` gives each chain's flops in order. ``scan-sim``
+shifted a pattern through every chain of r1's final netlist, written with
+its port nets renamed as the flow now does, with the expected length and
+polarity (``runs/r1-release.rst``; in r1's own make the netlist did not
+compile, see the README).
 
 Views
 -----
