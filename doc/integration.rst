@@ -216,8 +216,8 @@ Measured by the sign-off in run r1, the release run: VDD 1.02% (7.12 mV),
 VSS 0.97% (6.78 mV). The chip's grid up to the M9 pins keeps the rest of the
 2%, about 0.98% (6.9 mV) on VDD and 1.03% on VSS.
 
-The power of run x1 on the bench's workload at 1.0 GHz was 216.65 mW at TT,
-about 0.31 A per copy.
+The power of run r1 on the bench's workload at 1.0 GHz was 208.53 mW at TT,
+about 0.30 A per copy.
 
 Routing over the block
 ----------------------

@@ -125,9 +125,7 @@ above (the database is the routed one) and 306 pins over their slew limit at
 some corner. ``signoff run signoff/rwe.toml`` started at 00:05 beside the
 own checks.
 
-Items that had ended when this part was written (the SDC audits, ``clocks``,
-``electrical`` and ``routing`` were still running; the verdict follows below
-once it is in):
+Items as they ended (the full verdict follows the timing tables):
 
 =========== ======= ========================================================
 Check       Result  Tool's figure or reason
@@ -263,3 +261,36 @@ name), and the netlist written from it has no ``assign`` and drives
 ``feedthrough-sim`` passed (2 cycles on all 576 bits, RTL and netlist),
 and ``sim_faults.py`` wrote its faulty inputs. The sign-off command was not
 run on it.
+
+Verdict
+-------
+
+The sign-off ran 6,285 s with 8 jobs; its SDC audits of both modes at SS
+took about 85 minutes of it. The tool's last lines::
+
+  FAIL  clocks       14 of 16 items passed, 5678 s
+          fail slew/func/TT: 79.392 ps (at most 60), u_lane3.u_column_response.retry_tag[2]/CLK; 42 of 14169 pins over
+          fail slew/shift/TT: 79.392 ps (at most 60), u_lane3.u_column_response.retry_tag[2]/CLK; 42 of 14169 pins over
+  PASS  sdc          21 of 21 items passed, 5683 s
+  PASS  routing      6 of 6 items passed, 6285 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL rwe (not signed off): 21 passed; failed: equiv, rtl, structure, ir, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``electrical`` is open, not failed: its 306 slew pins fell under x1's
+pending slew rows. ``ir`` failed only on x1's two pending rows, under which
+nothing failed any more. Also passed: exceptions, constrained, sdc and
+routing. ``record`` wrote 24 figures to ``runs/signoff.csv``: among them
+power 208.53 mW at TT on the bench's workload (x1 216.65), 4,000 and 3,969
+steps per 1,000 cycles without and with the cache, loop latency 6 cycles,
+78,012 cells at synthesis, die 44,411.5 um2, cell area 13,410.9 um2 and
+910,730 um of wire.
+
+The clock slew miss is at the same leaf as the SS skew miss: 42 pins of the
+leaf clkbuf_leaf_169_clk_regs (BUFx8, 32 loads over about 30 um) see more
+than 60 ps at TT. Whether the tree stage's leaf step sized this buffer down
+to move it into its band was not read; the stage's report does not name the
+leaves it resized.
+
+make ended with status 1: its own-check step also found ``sim-checks`` and
+``sim-checks-bad`` failed without a row in ``signoff/pending``; both are
+listed now.

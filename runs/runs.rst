@@ -37,6 +37,8 @@ y4     e796052  groute       +0.023     0.000     +0.015       0         not run
 r1     544e749  groute       +0.023     0.000     +0.015       0         not run   n/a          release run from an empty folder: every figure equals y4's
 r1     544e749  droute       +0.011     0.000     -0.001       0         0         n/a          clean after pass 7, 10,609 s, 35.7 GB; extracted: FF hold -0.6 ps, 306 slew pins
 r1     544e749  eco          n/a        n/a       n/a          n/a       n/a       n/a          16 changes; route stopped by hand at 873.8 s (session time), fell back to 9_route
+r1     544e749  signoff      +0.011     0.000     -0.001       0         0         13,411       SIGNOFF FAIL: equiv, rtl, structure, ir (stale rows), slack, clocks; drop 1.02% / 0.97%
+r1     544e749  own checks   +0.011     0.000     -0.001       0         0         13,411       trunk 90.99%, SS skew 86.6 ps (miss); eco, sim checks fail; padding, tracks, SLVT pass
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``

@@ -10,16 +10,16 @@ rwe,bench_loop_latency_cycles,6
 rwe,bench_steps_per_kcycle,4000
 rwe,bench_steps_per_kcycle_end_ns,12121
 rwe,bench_steps_per_kcycle_start_ns,4121
-rwe,cell_area_um2,13481.5
-rwe,core_area_um2,43944.1
-rwe,die_area_um2,44425.8
+rwe,cell_area_um2,13410.9
+rwe,core_area_um2,43928.1
+rwe,die_area_um2,44411.5
 rwe,excepted_endpoints,8
 rwe,exceptions,12
-rwe,hold_slack_ns,-0.00677
+rwe,hold_slack_ns,-0.000587
 rwe,max_delays_ns,13
 rwe,period_ns,1
-rwe,power_mw,216.653
-rwe,setup_slack_ns,-0.016085
+rwe,power_mw,208.529
+rwe,setup_slack_ns,0.010887
 rwe,synth_cells,78012
 rwe,timed_endpoints,62764
-rwe,wire_length_um,896249
+rwe,wire_length_um,910730

@@ -22,7 +22,7 @@ an empty build folder at commit 544e749 (`runs/r1-release.rst`). It routed
 the full-size design with no violation and ran `signoff run
 signoff/rwe.toml` in full, both modes at SS, TT and FF, to its verdict:
 
-    (the sign-off of r1 was still running when this was written; failed so far: structure, equiv, slack, ir, rtl)
+    SIGNOFF FAIL rwe (not signed off): 21 passed; failed: equiv, rtl, structure, ir, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Against run x1, slack and IR drop have closed at their cause: setup at SS
 is +10.9 ps (x1 -16.1), hold at SS and TT +13.3 and +8.7 ps, and the static
@@ -39,8 +39,12 @@ drop 1.02% on VDD and 0.97% on VSS (x1 3.43% and 2.19%). What is left:
   driver and a loop), because placement's buffer removal and port buffering
   left the merged net of eight equal outputs under the port's name; `rtl`
   also finds 22 registers that differ or are undecided, not yet traced;
-- own checks: trunk share 90.99% against 95% and core skew 86.6 ps at SS
-  against 80 (70.8 at TT, 63.6 at FF).
+- `clocks`: 42 clock pins over the 60 ps clock slew at TT (worst 79.4 ps),
+  the far loads of one leaf, which also make the core skew at SS 86.6 ps
+  against 80 (own check; 70.8 at TT, 63.6 at FF);
+- own checks: trunk share 90.99% against 95%; the simulation checks could
+  not compile r1's netlist (the port-net fault), and pass on it once its
+  port nets are renamed.
 
 The first three have fixes committed after r1 (9ef3b1b, bdd5c23, 31f0ff6),
 which no run has yet built. Each miss stands in `signoff/pending` with its
@@ -52,7 +56,7 @@ run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | not yet in; failed so far: structure, equiv, slack (FF hold), ir (x1's stale pending rows only), rtl | r1, 544e749 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF FAIL: equiv, rtl, structure, ir (only x1's stale pending rows), slack (FF hold), clocks (leaf slew at TT); electrical open (listed); 21 checks pass | r1, 544e749 |
 | Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +10.9 ps; hold SS +13.3, TT +8.7, FF -0.6 ps (1 endpoint); TT setup +153.7 ps, FF setup +218.5 ps (x1: SS setup -16.1, hold -6.8 / -3.2 / -5.2 ps) | r1, 544e749 |
 | Timing, `shift` | setup and hold >= 0 at 10 ns | setup +4,799.3 ps at SS; hold as in `func` | r1, 544e749 |
 | Slew | Liberty's 320 ps | 306 pins over at every corner, worst 5,714.5 ps at SS, all behind `test_mode`'s inverter (x1: 36 pins) | r1, 544e749 |
@@ -60,9 +64,9 @@ run and commit that made it.
 | Global route | no overflow, reserved tracks blocked | no overflow, 28.70% of resources | r1, 544e749 |
 | Detailed route | no violation | 0 violations after the seventh pass, 0 antenna violations, 10,609 s on 14 threads; signoff drc and lvs pass | r1, 544e749 |
 | ECO stage | repairs the last misses on the routed database | 16 instances changed on extracted timing; route stopped for session time 873.8 s in, fell back (`eco-checks` fails) | r1, 544e749 |
-| Power | (recorded) | not yet recorded for r1 (x1: 216.65 mW at TT) | r1, 544e749 |
-| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | signoff bench passes (16 of 16); figure not yet recorded for r1 (x1: 4,000) | r1, 544e749 |
-| Throughput, cache on, low hit rate | >= 3,900 (design review S5) | figure not yet recorded for r1 (x1: 3,969) | r1, 544e749 |
+| Power | (recorded) | 208.53 mW at TT on the bench's workload run at 1.0 GHz (x1: 216.65 mW) | r1, 544e749 |
+| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 (signoff bench, 16 of 16 items) | r1, 544e749 |
+| Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | r1, 544e749 |
 | Loop latency | <= 7 cycles | not run on r1 (`sim-checks` stopped at `scan-sim`); 6 cycles on x1 | x1, 0d2d862 |
 | Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and r1's final netlist with its port nets renamed (trial outside make; in r1's make the check did not run) | r1, 544e749 and 7fc3d3e |
 | Scan chains | 16, within 10% | 16 chains, 14,162 flops, shift with length and polarity in r1's final netlist with its port nets renamed (trial outside make); in r1's make `scan-sim` could not compile the netlist (port-net fault) | r1, 544e749 and 7fc3d3e |
@@ -76,7 +80,7 @@ run and commit that made it.
 | Static IR drop | <= 2% per rail | VDD 1.02% (7.12 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r1, 544e749 |
 | Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 90.99% of 7,989.1 um in 210 trunk nets (miss; x1 85.84%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r1, 544e749 (own check) |
 | Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, crossings pass; structure, equiv and rtl fail on the port-net fault | r1, 544e749 |
-| Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3) pass | r1, 544e749 |
+| Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r1, 544e749 |
 
 ## RTL freeze
 
@@ -143,11 +147,13 @@ project's own checks:
 check on a faulty input and fail unless every one fails (`eco-checks` is
 run on three faulty report sets inside `backend-checks-bad`). A miss of either kind stands in
 `signoff/pending` with its figure. `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, which run x1 wrote. In run p1 the stages through
-global route took 1.5 hours on 8 threads; in run x1 detailed routing took
-2 hours 19 minutes on 14 threads at up to 34.7 GB, and the sign-off command
-93 minutes with 8 jobs, 82 of them in its SDC audits. Detailed routing
-needs the machine's memory to itself.
+`runs/signoff.csv`, which run r1 wrote. In run r1 the stages through
+global route took 74 minutes on 8 threads (placement 13, tree 42, global
+route 18), detailed routing 2 hours 57 minutes on 14 threads at up to
+35.7 GB, the ECO's repair 8 minutes, and the sign-off command 105 minutes
+with 8 jobs, most of them in its SDC audits. The ECO's route reroutes over
+the whole die, about 40 minutes a pass. Detailed routing needs the
+machine's memory to itself.
 
 The supply is fed over the block's M9 pins, which cover every M9 strap over
 its full length; sign-off's static drop analysis feeds each rail there.
@@ -161,15 +167,28 @@ empty build folder on a new machine, every stage from synthesis to the
 routed database, the ECO stage, the finish, the views and the own checks,
 with the sign-off in full (`runs/r1-release.rst`). Its verdict:
 
-    (the sign-off of r1 was still running when this was written; failed so far: structure, equiv, slack, ir, rtl)
+    SIGNOFF FAIL rwe (not signed off): 21 passed; failed: equiv, rtl, structure, ir, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 **The block is not signed off.** The release records where 1.0 stands; its
 `runs/signoff.csv` is the record that later runs are compared with.
 
-Views as r1 built them in `build/rwe/views/` (SHA-256; the SPEF files carry
-the date of their writing, so a rebuild gives other sums for them):
+Views as r1 built them in `build/rwe/views/` (SHA-256 after the own checks,
+which rebuilt the SPEF and Liberty views by date, see `runs/r1-release.rst`;
+the SPEF files carry the date of their writing, so a rebuild gives other sums
+for them). `rwe.v` carries the port-net fault:
 
-(sums follow once the own checks, which rebuild some views, have ended)
+    6e2b952fb585bea8ad6ee2cf336c0ce1779a7f57b95a4c9569a43c88335357e3  rwe.gds
+    a1aeb9b8be3be5d71426d21775d7696e9796567aad4359a5a3a5da9b6bf9855e  rwe.lef
+    836a3dfb97a151bed74e98229aa0d1def3dcf789e4cf5e27a15424697c23a8e8  rwe.v
+    128bb95077dc7a837dfca2f9e6b74a6bac7c52f85e1c7dcb07f57a350ed5cd1b  rwe_chains.txt
+    c70924534ca77616ecf7d7a817836643a385e3f2a3f9a6a58e18a87ed23dea8c  rwe_func.sdc
+    0076754678071393867c636b817fd8bf779abd34f303c9a877275e68a0e5c252  rwe_shift.sdc
+    78253ab558bc4cef842fc34aef7d29c529bc315f86d58fbab3871ae1e62dc8ff  rwe_SS.lib
+    c4fa8c4c816d47570257e547eefce9dedebe11fb088b13aa7cb87b88aa9907cc  rwe_TT.lib
+    846a208bad0ebbb48d51877e6a09ef76fb7f5c1baba1ea3329abff2fa42f3518  rwe_FF.lib
+    730df81132311be7bff2461f65bfa8008301c341ffd6f4db7a259f62c811d131  rwe_SS.spef
+    724877e413c2a9d6f6e1f90af6da77bdd0fb22b987e38e0ced749a6c18de33cd  rwe_TT.spef
+    f09dbe7295b31e2471d3c52e8775dc29056c4078fb8003d30ccf7999ea098782  rwe_FF.spef
 
 Closed in 1.0: setup at every corner in both modes, hold at SS and TT, the
 static IR drop (1.02% / 0.97%), detailed routing with no violation, no
@@ -179,8 +198,10 @@ fault, and the own simulation checks (Status table).
 
 Open in 1.0, each in `signoff/pending`: the FF hold endpoint (-0.6 ps), the
 306 slew pins behind `test_mode`, the port-net fault (`structure`, `equiv`,
-`rtl`) with `rtl`'s 22 untraced registers, the ECO route (stopped for
-session time), the core skew at SS (86.6 ps) and the trunk share (90.99%).
+`rtl`, and the simulation checks that could not compile the netlist) with
+`rtl`'s 22 untraced registers, the ECO route (stopped for session time), the
+leaf whose far loads break the clock slew at TT and the core skew at SS
+(86.6 ps), and the trunk share (90.99%).
 Fixes for the first three are committed after the release commit (9ef3b1b,
 bdd5c23, 31f0ff6) and wait for a run.
 
