@@ -294,3 +294,10 @@ leaves it resized.
 make ended with status 1: its own-check step also found ``sim-checks`` and
 ``sim-checks-bad`` failed without a row in ``signoff/pending``; both are
 listed now.
+
+After the verdict, ``make place`` at 41a1f5e in a scratch build folder ran
+synthesis to placement with the renaming in place: placement renamed four
+nets (``m_path_tkeep[8]`` and ``scan_out[0]`` to ``*_internal``, and the two
+ports' own nets to the ports' names) and gave the same figures as r1's
+placement (80,057 cells, setup -0.0 ps, hold +11.0 ps with ideal clocks).
+No later stage was run on it.
