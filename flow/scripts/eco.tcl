@@ -1,3 +1,24 @@
+# The stage runs in a child session. If that session stops (on run r1's
+# routed database, a trial of the clock leaf split that also split a net of
+# the trunk crashed global_route -end_incremental), the stage writes the
+# routed database unchanged as 10_eco_place.odb and says why in
+# reports/eco_failed.txt; eco_route.sh then falls back to the routed
+# database, and the own check eco-checks fails.
+if {![info exists ::env(ECO_CHILD)]} {
+  set build $::env(BUILD_DIR)
+  file delete $build/reports/eco_failed.txt
+  if {[catch {exec env ECO_CHILD=1 openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr} message]} {
+    file mkdir $build/reports
+    set out [open $build/reports/eco_failed.txt w]
+    puts $out "ECO stage stopped: [lindex [split [string trim $message] \n] end]"
+    puts $out "10_eco_place.odb is a copy of 9_route.odb, without the ECO's changes"
+    close $out
+    puts "ECO stage stopped: $message"
+    file copy -force $build/9_route.odb $build/10_eco_place.odb
+  }
+  exit 0
+}
+
 source [file join [file dirname [info script]] corners.tcl]
 
 set corners $::env(STA_CORNERS)
@@ -134,6 +155,217 @@ proc stronger {master} {
   return [lindex $best 1]
 }
 
+# clock slew at TT
+# Sign-off holds every clock pin to 60 ps of slew at TT. The tree stage
+# clusters leaves up to CTS_CLUSTER_DIAMETER_UM across and times their wires
+# at M5's resistance, but the router puts leaves on M2 to M4 and around the
+# macros, so a leaf whose loads lie on both sides of a macro can pass that
+# limit at its far loads (run r1: 42 pins up to 79.4 ps on six clock nets;
+# the worst leaf, 32 loads across two macros, also held the two latest
+# registers of the SS core skew). Such a leaf is split into the groups of its loads
+# (split_leaf). A clock net that cannot be split gets a stronger driver.
+# The slews are read at TT on the extracted wires, against sign-off's limit
+# (clock_slew_ps of 'signoff help limits', 60 ps for this kit at the typical
+# corner) less a margin of 4 ps, for the other changes of this stage.
+set clock_slew_corner TT
+set clock_slew_limit_ps 60
+set clock_slew_margin_ps 4
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scenes $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\s+(-?[0-9.]+):(-?[0-9.]+)\s+v\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> - rise - fall]} {
+    error "the slew of [get_full_name $pin] could not be read: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# clock nets with a load over the limit: net name -> worst slew
+proc clock_slew_nets {corner limit} {
+  set nets {}
+  set pins 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr pins
+      set slew [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+      if {$slew > $limit && (![dict exists $nets [$net getName]] || $slew > [dict get $nets [$net getName]])} {
+        dict set nets [$net getName] $slew
+      }
+    }
+  }
+  if {!$pins} {
+    error "no clock pin found to read its slew"
+  }
+  return $nets
+}
+
+# The loads of a leaf are cut into groups wherever two neighbours along the
+# longer side of their box stand more than clock_split_gap_um apart (run r1:
+# each of the six leaves over the limit held two to four such groups, set
+# apart by macros, the worst 93 um from its buffer). The group nearest the
+# buffer stays on it; each other group gets a copy of the buffer on the same
+# input net, placed at the group's load nearest the centre of the group's box.
+# The number of copies made is returned.
+set clock_split_gap_um 8
+proc split_leaf {net_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set net [$block findNet $net_name]
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "clock net $net_name has [llength $drivers] drivers"
+  }
+  set buffer [[lindex $drivers 0] getInst]
+  set box [$buffer getBBox]
+  set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set by [expr {([$box yMin] + [$box yMax]) / 2}]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set gap [expr {round($::clock_split_gap_um * $dbu)}]
+  set groups {}
+  set group {}
+  set last ""
+  foreach load $sorted {
+    if {$last ne "" && [lindex $load $axis] - $last > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set last [lindex $load $axis]
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    note "clock leaf $net_name: its [llength $loads] loads lie in one group: not split"
+    return 0
+  }
+  # the group nearest the buffer, by its nearest load, stays
+  set near -1
+  set best ""
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    foreach load [lindex $groups $i] {
+      set distance [expr {abs([lindex $load 1] - $bx) + abs([lindex $load 2] - $by)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set near $i
+      }
+    }
+  }
+  set master [$buffer getMaster]
+  set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL"} {
+    error "clock buffer [$buffer getName] has no input net"
+  }
+  set made 0
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    if {$i == $near} {
+      continue
+    }
+    set group [lindex $groups $i]
+    set gx [lmap load $group {lindex $load 1}]
+    set gy [lmap load $group {lindex $load 2}]
+    set cx [expr {([tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gx]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$gy] + [tcl::mathfunc::max {*}$gy]) / 2}]
+    set spot ""
+    foreach load $group {
+      set distance [expr {abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy)}]
+      if {$spot eq "" || $distance < [lindex $spot 0]} {
+        set spot [list $distance [lindex $load 1] [lindex $load 2]]
+      }
+    }
+    lassign $spot - px py
+    set index $::clock_copies
+    incr ::clock_copies
+    set copy eco_clock_split_$index
+    set inst [odb::dbInst_create $block $master $copy]
+    set new_net [odb::dbNet_create $block eco_clock_split_net_$index]
+    $new_net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $new_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $inst setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr made
+    note [format "clock leaf %s (%s, %d loads): %d loads from (%.2f, %.2f) to (%.2f, %.2f) um moved to the copy %s at (%.2f, %.2f) um" \
+      $net_name [$master getName] [llength $loads] [llength $group] \
+      [expr {[tcl::mathfunc::min {*}$gx] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$gy] / double($dbu)}] \
+      [expr {[tcl::mathfunc::max {*}$gx] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$gy] / double($dbu)}] \
+      $copy [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+  }
+  return $made
+}
+
+set clock_limit [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]
+set clock_nets [clock_slew_nets $clock_slew_corner $clock_limit]
+note "clock nets with a load over $clock_limit ps of slew at $clock_slew_corner: [dict size $clock_nets]"
+# nets whose loads changed, to be routed again
+set clock_changed {}
+set clock_copies 0
+foreach net_name [dict keys $clock_nets] {
+  set net [$block findNet $net_name]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  note [format "clock net %s: %.1f ps at its worst load" $net_name [dict get $clock_nets $net_name]]
+  if {$driver eq ""} {
+    note "clock net $net_name has no driver inside the block: not changed"
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  # Only a leaf, whose loads are registers, clock gates, macros or the tree's
+  # dummy loads (buffers and inverters whose output has no net), is split; a
+  # net of the trunk, which drives buffers, keeps its loads.
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set leaf 0
+      }
+    }
+  }
+  if {$leaf && $loads >= 2 && [string match BUF* $master] && [split_leaf $net_name]} {
+    dict set clock_changed $net_name 1
+  } else {
+    set stronger [stronger $master]
+    if {$stronger eq ""} {
+      note "clock net $net_name: its driver [$driver getName] ($master) has no stronger cell: not changed"
+      continue
+    }
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $stronger] 0]
+    note "clock net $net_name: driver [$driver getName] sized from $master to $stronger"
+  }
+}
+
 # A driver that cannot be sized up, a flop for one, gets a buffer amid its
 # loads.
 set buffered {}
@@ -247,6 +479,10 @@ foreach name [dict keys $changed] {
   }
 }
 foreach name $drc_nets {
+  dict set reroute $name 1
+}
+# clock leaves that gave loads to a copy of their buffer
+foreach name [dict keys $clock_changed] {
   dict set reroute $name 1
 }
 

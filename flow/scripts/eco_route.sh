@@ -3,9 +3,11 @@
 # (a pin without access point, on a net the change did not touch), the pins
 # it names are added to reports/eco_access_pins.txt and the stage runs again
 # from 10_eco_place.odb, up to ECO_ROUTE_TRIES times.
-# When no try finishes, the stage falls back to the routed database without
-# the change, so that sign-off still reads the routed design, and writes why
-# to reports/eco_route_failed.txt; the own check eco-checks then fails.
+# When no try finishes, or the ECO stage itself stopped (eco.tcl writes
+# reports/eco_failed.txt then), the stage falls back to the routed database
+# without the change, so that sign-off still reads the routed design, and
+# writes why to reports/eco_route_failed.txt; the own check eco-checks then
+# fails.
 set -u
 build=${BUILD_DIR:?}
 pins=$build/reports/eco_access_pins.txt
@@ -20,6 +22,9 @@ fall_back() {
   cp "$build/9_route.odb" "$build/10_eco.odb" || exit 1
   exit 0
 }
+if [ -f "$build/reports/eco_failed.txt" ]; then
+  fall_back "$(head -n 1 "$build/reports/eco_failed.txt")"
+fi
 for try in $(seq 1 "${ECO_ROUTE_TRIES:?}"); do
   log=$build/logs/eco_route_try$try.log
   echo "eco_route try $try"
