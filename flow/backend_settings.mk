@@ -34,8 +34,11 @@ GRT_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 GRT_CONGESTION_ITERATIONS := 100
 # hold margin of the global-route repair: run r1 lost 20.1, 12.9 and 15.4 ps of
 # hold from global route to extraction at SS, TT and FF, and signed off at
-# -0.6 ps at FF with a margin of 15 (CTS_HOLD_MARGIN_PS, still used by the tree)
-GRT_HOLD_MARGIN_PS := 20
+# -0.6 ps at FF with a margin of 15. A margin of 20 (run r2's first start)
+# found 3,814 endpoints under it, against r1's 398 at 15, and its repair had
+# not ended after 30 minutes; the margin is 15 again, and the ECO stage
+# repairs what extraction shows, at every corner.
+GRT_HOLD_MARGIN_PS := 15
 
 # detailed route
 # It runs alone and takes most of the flow's time, so it gets 14 threads.
