@@ -40,6 +40,17 @@ define run
 	@cat $(B)/logs/$(1).time
 endef
 
+# A rule without a signature names each source file by its stamp, which is
+# rewritten only when the file's content changes, so that such a rule too is
+# redone on content alone: $(call stamp,FILES) gives the stamps of FILES.
+STAMPS := $(B)/stamp
+stamp = $(addprefix $(STAMPS)/,$(1))
+
+$(STAMPS)/%: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -c1-64 >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 COMMON := $(SCRIPTS)/load.tcl
 COMMON_VARS := PLATFORM_DIR LIB_DIR LEF_DIR THREADS DESIGN_TOP
 
@@ -103,7 +114,7 @@ $(B)/sig/place: $(B)/6_scan.odb $(COMMON) $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch
 $(B)/7_place.odb: $(B)/sig/place
 	$(call run,place,$(OPENROAD) $(SCRIPTS)/place.tcl)
 
-$(B)/place.png: $(B)/reports/7_place.json $(SCRIPTS)/picture.py
+$(B)/place.png: $(B)/reports/7_place.json $(call stamp,$(SCRIPTS)/picture.py)
 	$(call run,picture,klayout -zz -rd layout=$< -rd png=$@ -r $(SCRIPTS)/picture.py)
 
 # static drop estimate of any stage, e.g. make ir IR_STAGE=9_groute
@@ -112,14 +123,14 @@ IR_STAGE ?= 7_place
 ir: $(B)/reports/ir_$(IR_STAGE).txt
 	@cat $<
 
-$(B)/reports/ir_%.txt: $(B)/%.odb $(COMMON) $(SCRIPTS)/ir.tcl $(IR_POWER_FIXTURE)
+$(B)/reports/ir_%.txt: $(B)/%.odb $(call stamp,$(COMMON) $(SCRIPTS)/ir.tcl $(IR_POWER_FIXTURE))
 	$(call run,ir_$*,env IR_STAGE=$* $(OPENROAD) $(SCRIPTS)/ir.tcl)
 
 # checks on the placed design
-$(B)/reports/%.json: $(B)/%.odb $(SCRIPTS)/dump.tcl
+$(B)/reports/%.json: $(B)/%.odb $(call stamp,$(SCRIPTS)/dump.tcl)
 	$(call run,dump_$*,env DUMP_STAGE=$* $(OPENROAD) $(SCRIPTS)/dump.tcl)
 
-$(B)/logs/constraints_%.log: $(B)/7_place.odb $(SCRIPTS)/constraints.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(B)/logs/constraints_%.log: $(B)/7_place.odb $(call stamp,$(SCRIPTS)/constraints.tcl $(SDC_FUNC) $(SDC_SHIFT))
 	$(call run,constraints_$*,env CHECK_MODE=$* $(OPENROAD) $(SCRIPTS)/constraints.tcl)
 
 checks: $(B)/reports/6_scan.json $(B)/reports/7_place.json $(B)/logs/constraints_func.log $(B)/logs/constraints_shift.log

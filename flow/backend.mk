@@ -39,7 +39,7 @@ $(B)/9_route.odb: $(B)/sig/route
 	$(call run,route,env ROUTE_STEP=detail openroad -no_init -no_splash -exit -threads $(DRT_THREADS) $(SCRIPTS)/route.tcl)
 
 # engineering change on the routed database, timed on extracted wires
-$(B)/9_route.spef: $(B)/9_route.odb $(COMMON) $(SCRIPTS)/eco_extract.tcl
+$(B)/9_route.spef: $(B)/9_route.odb $(call stamp,$(COMMON) $(SCRIPTS)/eco_extract.tcl)
 	$(call run,eco_extract,$(OPENROAD) $(SCRIPTS)/eco_extract.tcl)
 
 $(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SDC_FUNC) FORCE
@@ -54,7 +54,7 @@ $(B)/sig/eco_route: $(B)/10_eco_place.odb $(COMMON) $(SCRIPTS)/eco_route.tcl $(S
 $(B)/10_eco.odb: $(B)/sig/eco_route
 	$(call run,eco_route,bash $(SCRIPTS)/eco_route.sh)
 
-$(B)/reports/eco_after.txt: $(B)/10_eco.odb $(BACKEND) $(SCRIPTS)/eco_report.tcl $(SDC_FUNC)
+$(B)/reports/eco_after.txt: $(B)/10_eco.odb $(call stamp,$(BACKEND) $(SCRIPTS)/eco_report.tcl $(SDC_FUNC))
 	$(call run,eco_report,$(OPENROAD) $(SCRIPTS)/eco_report.tcl)
 
 # fill, database, GDS and picture
@@ -65,16 +65,16 @@ $(B)/final.odb $(B)/final.def $(B)/final.gds $(B)/final.png &: $(B)/sig/finish
 	$(call run,finish,$(OPENROAD) $(SCRIPTS)/finish.tcl)
 
 define corner_rules
-$(B)/reports/final_latencies_$(1).txt: $(VIEWS)/$(DESIGN_TOP)_$(1).spef $(SCRIPTS)/timing.tcl
+$(B)/reports/final_latencies_$(1).txt: $(VIEWS)/$(DESIGN_TOP)_$(1).spef $(call stamp,$(SCRIPTS)/timing.tcl)
 	$$(call run,timing_final_$(1),env TIMING_STAGE=final TIMING_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/timing.tcl)
 
-$(B)/reports/8_cts_latencies_$(1).txt: $(B)/8_cts.odb $(BACKEND) $(SCRIPTS)/timing.tcl $(SDC_FUNC)
+$(B)/reports/8_cts_latencies_$(1).txt: $(B)/8_cts.odb $(call stamp,$(BACKEND) $(SCRIPTS)/timing.tcl $(SDC_FUNC))
 	$$(call run,timing_cts_$(1),env TIMING_STAGE=8_cts TIMING_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/timing.tcl)
 endef
 $(foreach corner,$(STA_CORNERS),$(eval $(call corner_rules,$(corner))))
 
 # rule figures, SLVT share and clock skew
-$(B)/reports/%_rules.json: $(B)/%.odb $(SCRIPTS)/dump_rules.py
+$(B)/reports/%_rules.json: $(B)/%.odb $(call stamp,$(SCRIPTS)/dump_rules.py)
 	$(call run,rules_$*,env DUMP_STAGE=$* $(PYTHON_OPENROAD) $(SCRIPTS)/dump_rules.py)
 
 # trunk share estimated from the global route

@@ -14,18 +14,18 @@ $(VIEWS)/$(DESIGN_TOP).gds: $(B)/final.gds
 	cp $< $@
 
 # abstract, netlist and scan chains
-$(VIEWS)/$(DESIGN_TOP).lef: $(B)/final.odb $(SCRIPTS)/abstract.py
+$(VIEWS)/$(DESIGN_TOP).lef: $(B)/final.odb $(call stamp,$(SCRIPTS)/abstract.py)
 	$(call run,views_abstract,$(PYTHON_OPENROAD) $(SCRIPTS)/abstract.py)
 
-$(VIEWS)/$(DESIGN_TOP).v: $(B)/final.odb $(COMMON) $(SCRIPTS)/views_netlist.tcl
+$(VIEWS)/$(DESIGN_TOP).v: $(B)/final.odb $(call stamp,$(COMMON) $(SCRIPTS)/views_netlist.tcl)
 	$(call run,views_netlist,$(OPENROAD) $(SCRIPTS)/views_netlist.tcl)
 
-$(VIEWS)/$(DESIGN_TOP)_chains.txt: $(B)/final.odb $(B)/reports/scan_chains.txt $(SCRIPTS)/chains.py
+$(VIEWS)/$(DESIGN_TOP)_chains.txt: $(B)/final.odb $(B)/reports/scan_chains.txt $(call stamp,$(SCRIPTS)/chains.py)
 	$(call run,views_chains,$(PYTHON_OPENROAD) $(SCRIPTS)/chains.py)
 
 # SDC of each mode, timed at the first corner
 define views_mode
-$(VIEWS)/$(DESIGN_TOP)_$(1).sdc: $(B)/final.odb $(VIEWS)/$(DESIGN_TOP)_$(FIRST_CORNER).spef $(BACKEND) $(SCRIPTS)/views_sdc.tcl $(2)
+$(VIEWS)/$(DESIGN_TOP)_$(1).sdc: $(B)/final.odb $(VIEWS)/$(DESIGN_TOP)_$(FIRST_CORNER).spef $(call stamp,$(BACKEND) $(SCRIPTS)/views_sdc.tcl $(2))
 	$$(call run,views_sdc_$(1),env VIEWS_MODE=$(1) VIEWS_SDC=$(2) $(OPENROAD) $(SCRIPTS)/views_sdc.tcl)
 endef
 $(eval $(call views_mode,func,$(SDC_FUNC)))
@@ -35,16 +35,16 @@ $(eval $(call views_mode,shift,$(SDC_SHIFT)))
 # A Liberty view reaches the views folder only once its comparison with the
 # block's own timing has passed.
 define views_corner
-$(VIEWS)/$(DESIGN_TOP)_$(1).spef $(VIEWS_RAW)/$(DESIGN_TOP)_$(1).lib $(VIEWS_RAW)/ports_$(1).txt &: $(B)/final.odb $(BACKEND) $(SCRIPTS)/views.tcl $(SCRIPTS)/port_timing.tcl $(SDC_FUNC)
+$(VIEWS)/$(DESIGN_TOP)_$(1).spef $(VIEWS_RAW)/$(DESIGN_TOP)_$(1).lib $(VIEWS_RAW)/ports_$(1).txt &: $(B)/final.odb $(call stamp,$(BACKEND) $(SCRIPTS)/views.tcl $(SCRIPTS)/port_timing.tcl $(SDC_FUNC))
 	$$(call run,views_$(1),env VIEWS_CORNER=$(1) $(OPENROAD) $(SCRIPTS)/views.tcl)
 
-$(VIEWS_RAW)/view_$(1).lib: $(VIEWS_RAW)/$(DESIGN_TOP)_$(1).lib $(VIEWS_RAW)/ports_$(1).txt $(VIEWS)/$(DESIGN_TOP)_func.sdc $(SCRIPTS)/liberty.py
+$(VIEWS_RAW)/view_$(1).lib: $(VIEWS_RAW)/$(DESIGN_TOP)_$(1).lib $(VIEWS_RAW)/ports_$(1).txt $(VIEWS)/$(DESIGN_TOP)_func.sdc $(call stamp,$(SCRIPTS)/liberty.py)
 	$$(call run,liberty_$(1),python3 $(SCRIPTS)/liberty.py write $$(wordlist 1,3,$$^) $$@ $(1))
 
-$(VIEWS_RAW)/top_%_$(1).txt: $(VIEWS_RAW)/%_$(1).lib $(VIEWS_RAW)/ports_$(1).txt $(VIEWS)/$(DESIGN_TOP).v $(SCRIPTS)/views_top.tcl $(SCRIPTS)/port_timing.tcl
+$(VIEWS_RAW)/top_%_$(1).txt: $(VIEWS_RAW)/%_$(1).lib $(VIEWS_RAW)/ports_$(1).txt $(VIEWS)/$(DESIGN_TOP).v $(call stamp,$(SCRIPTS)/views_top.tcl $(SCRIPTS)/port_timing.tcl)
 	$$(call run,views_top_$$*_$(1),env VIEWS_LIB=$$< VIEWS_PORTS=$$(word 2,$$^) VIEWS_NETLIST=$$(word 3,$$^) VIEWS_TOP_PORTS=$$@ $(STA) $(SCRIPTS)/views_top.tcl)
 
-$(B)/reports/views_liberty_$(1).txt: $(VIEWS_RAW)/ports_$(1).txt $(VIEWS_RAW)/top_view_$(1).txt $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS_RAW)/top_$(DESIGN_TOP)_$(1).txt $(SCRIPTS)/liberty.py
+$(B)/reports/views_liberty_$(1).txt: $(VIEWS_RAW)/ports_$(1).txt $(VIEWS_RAW)/top_view_$(1).txt $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS_RAW)/top_$(DESIGN_TOP)_$(1).txt $(call stamp,$(SCRIPTS)/liberty.py)
 	$$(call run,views_compare_$(1),python3 $(SCRIPTS)/liberty.py compare $$(wordlist 1,3,$$^) $$@ $(1) $$(word 4,$$^))
 
 $(VIEWS)/$(DESIGN_TOP)_$(1).lib: $(VIEWS_RAW)/view_$(1).lib $(B)/reports/views_liberty_$(1).txt
