@@ -39,10 +39,14 @@ r1     544e749  droute       +0.011     0.000     -0.001       0         0      
 r1     544e749  eco          n/a        n/a       n/a          n/a       n/a       n/a          16 changes; route stopped by hand at 873.8 s (session time), fell back to 9_route
 r1     544e749  signoff      +0.011     0.000     -0.001       0         0         13,411       SIGNOFF FAIL: equiv, rtl, structure, ir (stale rows), slack, clocks; drop 1.02% / 0.97%
 r1     544e749  own checks   +0.011     0.000     -0.001       0         0         13,411       trunk 90.99%, SS skew 86.6 ps (miss); eco, sim checks fail; padding, tracks, SLVT pass
+r2     88eca0c  cts          +0.005     0.000     +0.015       not run   not run   n/a          test_mode freed for repair_design: 567 buffers (r1 556); skew estimate 72.5 ps SS as r1
+r2     a066307  groute       +0.012     0.000     +0.015       0         not run   n/a          hold margin 15 (20 stopped: 3,814 endpoints); 391 hold buffers; 92,266 cells
+t5     9a14c4a  eco trial    n/a        n/a       n/a          n/a       n/a       n/a          clock leaf split on r1's routed db: 9 nets over 56 ps TT, 11 copies, 46 hold buffers; not routed
+t6     9a14c4a  logic trial  n/a        n/a       n/a          n/a       n/a       n/a          signoff rtl, structure, equiv pass on r1's final db with port nets renamed
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 (runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
 detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 ``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4), ``r1-release.rst``
-(the release run r1).
+(the release run r1), ``r2-release.rst`` (run r2 and trials t5 and t6).

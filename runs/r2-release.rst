@@ -1,0 +1,183 @@
+Run r2: the fixes of r1 through detailed route and the ECO stage
+==================================================================
+
+Run r2 is ``make signoff`` in the build folder of run r1, so that each stage
+whose inputs' content is unchanged is reused and every other stage is built
+again. RTL at 9b5613a. Command::
+
+  make signoff SIGNOFF_FLAGS="--record"
+
+It builds the fixes that r1's reports called for (``runs/r1-release.rst``):
+the port nets renamed after ``buffer_ports`` and at the finish (9ef3b1b,
+7fc3d3e), the tree stage's ``repair_design`` with ``test_mode`` free
+(bdd5c23), and the ECO stage's clock leaf split (9a14c4a, below).
+
+make first started at commit 88eca0c. Synthesis was reused (its signature
+was unchanged); floorplan to global route were built again, since the port
+net renaming changed ``flow/scripts/load.tcl``. While the tree stage ran,
+9a14c4a landed, which changes only ``flow/scripts/eco.tcl`` and
+``flow/scripts/eco_route.sh``; no stage reads them before the ECO stage,
+and the ECO stage's signature reads their content.
+
+Global route with a hold margin of 20 ps (31f0ff6) found 3,814 endpoints
+under it, against 398 in r1 at 15 ps, and its hold repair had not ended
+after 30 minutes. make was stopped there, the margin set back to 15
+(a066307), and make started again at a066307: synthesis to the tree stage
+were reused by their signatures, and global route ran again.
+
+Stages through global route
+---------------------------
+
+8 threads, one OpenROAD or Yosys session a stage:
+
+=============== ========= ============
+Stage           Time (s)  Peak memory
+=============== ========= ============
+synthesis       reused (r1: 103.5 s)
+floorplan       12.3      0.5 GB
+macros          8.8       0.4 GB
+pins            7.1       0.4 GB
+grid            20.1      0.5 GB
+scan            11.6      0.5 GB
+placement       799.2     1.1 GB
+clock tree      2,792.8   3.1 GB
+global route    1,133.7   3.9 GB
+=============== ========= ============
+
+Placement gives r1's figures (80,057 cells; the renaming changed four net
+names). The tree stage's ``repair_design``, now with ``test_mode`` free as
+well as ``scan_en``, inserted 567 buffers (r1: 556), and every other figure
+of the stage is r1's: SS setup +4.5 ps and hold +29.4 / +21.9 / +14.5 ps at
+SS / TT / FF after legalization, registers 317.1 to 389.6 ps at SS (72.5 ps
+apart) in the stage's own report, 11,617 cells added (r1 11,610).
+
+Global route: no overflow (28.67% of resources); after repair SS setup
++12.4 ps, hold +32.6 / +21.6 / +15.0 ps at SS / TT / FF; 434 endpoints
+under the hold margin of 15 ps got 391 hold buffers; 592 cells added, 92,266
+standard cells (taps aside). r1 had SS setup +23.3 ps, 398 endpoints and
+286 hold buffers.
+
+Detailed route
+--------------
+
+14 threads. The first start, at 04:59, was killed by the kernel's
+out-of-memory killer 47 minutes in (pass 1 had just begun, at 30.4 GB):
+beside it, a dry run (``make -n signoff``) in a scratch worktree ran the
+recipe of ``signoff``, because make runs a recipe line that holds
+``$(MAKE)`` even under ``-n``, and that line also starts the sign-off
+command, whose compilers took the rest of the memory. make was started
+again at 06:19 with nothing beside it; global route and everything before
+it were reused by their signatures. Pass 0 of the first start had ended
+at 30,074 violations after 47 minutes (r1: 30,338 after 50.6 minutes).
+
+ECO stage: the clock leaf split, tried on r1's routed database
+--------------------------------------------------------------
+
+r1 signed off with 42 clock pins over the 60 ps clock slew at TT (79.4 ps
+at u_lane3.u_column_response.retry_tag[2]/CLK). Read on r1's routed
+database with its extracted parasitics at TT (``report_slews``, the figure
+at that pin is signoff's to 0.01 ps), 43 pins are over 60 ps on six clock
+nets, and 9 nets have a load over 56 ps:
+
+================================================ ======== ===============================================
+Net                                              Worst    Loads along the longer side of their box (um)
+================================================ ======== ===============================================
+clknet_leaf_169_clk_regs (BUFx8 at x 289.1)      79.4 ps  2 at x 259.1, then 30 from 285.7 to 296.0
+clknet_leaf_70_clk_regs (BUFx8 at x 115.5)       77.0 ps  x 22.4; 90.6 to 95.1; 115.6 to 138.5; 148.4
+delaynet_4_clk (BUFx16f, trunk, 3 buffers)       76.8 ps  across the die (a net of the trunk)
+clknet_leaf_184_clk_regs (BUFx8 at x 217.7)      68.4 ps  11 from x 186.0 to 191.0, 21 from 229.9 to 235.9
+clknet_leaf_12_u_lane3.u_sampler.stage_clock     66.4 ps  11 from y 59.8 to 64.9, 22 from 75.2 to 87.9
+clknet_leaf_7_u_packer.skid_clock                66.2 ps  27 from x 123.1 to 126.7, 5 from 173.7 to 178.1
+clknet_leaf_65_clk_regs                          57.2 ps  three groups, 28 and 10 um apart
+clknet_leaf_53_clk_regs                          56.6 ps  three groups, 32 and 15 um apart
+macro_clock_13                                   56.1 ps  2 loads
+================================================ ======== ===============================================
+
+Each leaf holds groups of loads that macros set apart: the tree stage
+clusters leaves up to 70 um across (``CTS_CLUSTER_DIAMETER_UM``), and the
+worst leaf's two far loads stand west of u_lane3.u_draw_state's macro, the
+other 30 east of u_lane3.u_walker_state's, so its wire (102.6 um, for a box
+of 41.5 um half-perimeter) runs around both. The same two loads were the
+latest registers of r1's SS core skew (383.9 ps).
+
+``flow/scripts/eco.tcl`` (9a14c4a) now cuts such a leaf into the groups of
+its loads that stand more than 8 um apart along the longer side of their
+box; the group nearest the buffer stays, and each other group gets a copy
+of the buffer on the same input net, placed at the group's load nearest the
+centre of the group's box. A net of the trunk, and a leaf in one group,
+gets a stronger driver instead. On r1's routed database (outside make, the
+stage's script as landed) it made 11 copies on 7 leaves and sized up
+``delaybuf_4_clk`` (BUFx16f to BUFx24) and ``macro_clock_buffer_13`` (BUFx8
+to BUFx10); legalization left each copy within about 0.6 um of its spot.
+The leaves' new clock arrivals, timed without wires on the new nets, called
+for 46 hold buffers at 47 endpoints (margin 5 ps); setup repair found no
+violation. The stage ended with 63 instances new or resized and 125 nets to
+route. Its route was not tried on r1: it needs the machine's memory, which r2's
+detailed route held.
+
+An earlier form of the split, which also cut the trunk net
+``delaynet_4_clk``, crashed OpenROAD in ``global_route -end_incremental``
+(signal 11 in ``dbBlockCallBackObj::removeOwner``); its cause was not
+traced, and the landed form, which leaves trunk nets whole, ran through. The stage therefore
+runs in a child session; when that stops, ``10_eco_place.odb`` is the
+routed database unchanged, ``reports/eco_failed.txt`` says why, and
+``eco_route.sh`` falls back, so that ``eco-checks`` fails and the sign-off
+still reads a routed design. Seen once on a bad input: on a scratch folder
+whose ``9_route.odb`` is not a database, the stage wrote
+``eco_failed.txt`` ("child process exited abnormally") and
+``eco_route.sh`` fell back with status 0.
+
+Port-net fault: the sign-off's logic checks on r1's renamed database
+--------------------------------------------------------------------
+
+``signoff run signoff/rwe.toml --only rtl`` and ``--only structure,equiv``
+(outside make, each with its own ``--out``) on r1's ``final.odb`` with its
+port nets renamed as ``rename_port_named_nets`` now does (five nets), with
+r1's synthesized netlist:
+
+* ``rtl``: every item passed, the 22 registers of r1 among them; 4 of
+  46,663 compare points rest on 20,000 random cycles
+  (u_laneN.u_column_response.retry_state[22]), as the tool notes. 511 s.
+* ``structure`` (61 s) and ``equiv`` (110 s): every item passed.
+
+The only failures were the seven pending rows of the fault ("nothing fails
+under the pending row"), which a066307 removes. So r1's register
+differences came from the looped netlist, and the renaming clears all
+three checks on r1's layout.
+
+Clock trunk share: where the wire below M6 lies
+-----------------------------------------------
+
+Read from r1's ``final_rules.json`` (outside make): 720.0 um of the
+7,989.1 um of trunk wire lies below M6 (M2 92.7, M3 162.8, M4 253.6, M5
+210.9 um). One net, ``delaynet_4_clk``, holds 137.7 um of it (M4 53.3 and
+M5 84.2 um, of 242.4 um): it is the only trunk net that global route guided
+on M4 and M5, and it does so again in r2 (``9_groute.odb``: M4 107.2 and
+M5 134.5 um of guides). The other 209 nets hold 582 um below M6, 0.52 um
+a pin, in the pin drops. With that one net on M6 and M7 the share would be
+about 92.6%; the 95% bar needs the pin drops cut by about a third as well.
+Why the router leaves that net low is not yet traced (it is a clock net,
+and it drives only buffers).
+
+Rules by content
+----------------
+
+462e71d makes the rules without a signature (the ECO's extraction and
+report, the timing and rule reports, the views, the placement checks, the
+drop estimate and the picture) name their source files by a content stamp
+under ``build/rwe/stamp/``, which is rewritten only when the file's hash
+changes. Tried in a scratch build folder on r2's placement with
+``make checks``: a second make, and one after touching ``dump.tcl``, ran no
+stage; a changed ``dump.tcl`` ran both dumps again, and so did restoring it.
+r2's own make started before this change and runs the date-based rules; the
+first make after it rebuilds each such rule once, since no stamp exists
+yet, and with it the ECO stage (the extraction's SPEF carries its date).
+
+Where r2 stands
+---------------
+
+At the time of this record, r2's detailed route runs (second start). Not
+yet run on r2: the ECO stage and its route, the finish, the views, the own
+checks and the sign-off. Their figures, and whether the fixes close
+``electrical`` (the tree stage's repair with ``test_mode`` free),
+``slack`` at FF and ``clocks`` (the ECO stage), come with the run's end.

@@ -46,9 +46,24 @@ drop 1.02% on VDD and 0.97% on VSS (x1 3.43% and 2.19%). What is left:
   not compile r1's netlist (the port-net fault), and pass on it once its
   port nets are renamed.
 
-The first three have fixes committed after r1 (9ef3b1b, bdd5c23, 31f0ff6),
-which no run has yet built. Each miss stands in `signoff/pending` with its
-figure. The picture shows r1's routed layout (M3, M4, M6 and M7; the kit
+Fixes for all but the trunk share are committed after r1, and run r2
+(`runs/r2-release.rst`) builds them in r1's build folder: the port nets
+renamed (9ef3b1b, 7fc3d3e), the tree stage's repair with `test_mode` free
+(bdd5c23), and the ECO stage's clock leaf split with its fall-back
+(9a14c4a). r2 has run through global route (no overflow, SS setup +12.4 ps,
+hold +32.6 / +21.6 / +15.0 ps at SS / TT / FF) and its detailed route runs;
+the ECO stage, the finish, the views, the own checks and the sign-off on r2
+are not yet run. Trials outside make (`runs/r2-release.rst`):
+
+- on r1's final database with its port nets renamed, the sign-off's `rtl`,
+  `structure` and `equiv` pass in full, `rtl`'s 22 registers among them
+  (trial t6), so their pending rows are removed (a066307);
+- on r1's routed database, the ECO stage found 9 clock nets with a load
+  over 56 ps at TT, made 11 buffer copies on 7 leaves whose loads macros set
+  apart, and sized up two drivers (trial t5); its route was not tried.
+
+Each miss of r1 that no trial has cleared stands in `signoff/pending` with
+its figure. The picture shows r1's routed layout (M3, M4, M6 and M7; the kit
 has no layout of the SRAM macros, which show as dark rectangles).
 
 The table gives the targets against measured results; each figure names the
@@ -60,7 +75,7 @@ run and commit that made it.
 | Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +10.9 ps; hold SS +13.3, TT +8.7, FF -0.6 ps (1 endpoint); TT setup +153.7 ps, FF setup +218.5 ps (x1: SS setup -16.1, hold -6.8 / -3.2 / -5.2 ps) | r1, 544e749 |
 | Timing, `shift` | setup and hold >= 0 at 10 ns | setup +4,799.3 ps at SS; hold as in `func` | r1, 544e749 |
 | Slew | Liberty's 320 ps | 306 pins over at every corner, worst 5,714.5 ps at SS, all behind `test_mode`'s inverter (x1: 36 pins) | r1, 544e749 |
-| Timing after global route, `func` | estimate | SS setup +23.3 ps; hold SS +33.4, TT +21.6, FF +14.8 ps | r1, 544e749 (equal to y4, e796052) |
+| Timing after global route, `func` | estimate | SS setup +23.3 ps; hold SS +33.4, TT +21.6, FF +14.8 ps (r2: +12.4 ps; +32.6, +21.6, +15.0 ps) | r1, 544e749 (equal to y4, e796052); r2, a066307 |
 | Global route | no overflow, reserved tracks blocked | no overflow, 28.70% of resources | r1, 544e749 |
 | Detailed route | no violation | 0 violations after the seventh pass, 0 antenna violations, 10,609 s on 14 threads; signoff drc and lvs pass | r1, 544e749 |
 | ECO stage | repairs the last misses on the routed database | 16 instances changed on extracted timing; route stopped for session time 873.8 s in, fell back (`eco-checks` fails) | r1, 544e749 |
@@ -79,7 +94,7 @@ run and commit that made it.
 | Core skew | <= 80 ps | SS 86.6 ps over 13,979 registers (miss; the tree stage estimated 72.5), TT 70.8, FF 63.6 ps; macros 4.3 to 34.0 ps ahead of the register mean | r1, 544e749 (own check) |
 | Static IR drop | <= 2% per rail | VDD 1.02% (7.12 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r1, 544e749 |
 | Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 90.99% of 7,989.1 um in 210 trunk nets (miss; x1 85.84%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r1, 544e749 (own check) |
-| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, crossings pass; structure, equiv and rtl fail on the port-net fault | r1, 544e749 |
+| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, crossings pass; structure, equiv and rtl fail on the port-net fault (r1); with r1's port nets renamed, structure, equiv and rtl pass in full (trial t6) | r1, 544e749; t6, 9a14c4a |
 | Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r1, 544e749 |
 
 ## RTL freeze
@@ -202,8 +217,9 @@ Open in 1.0, each in `signoff/pending`: the FF hold endpoint (-0.6 ps), the
 `rtl`'s 22 untraced registers, the ECO route (stopped for session time), the
 leaf whose far loads break the clock slew at TT and the core skew at SS
 (86.6 ps), and the trunk share (90.99%).
-Fixes for the first three are committed after the release commit (9ef3b1b,
-bdd5c23, 31f0ff6) and wait for a run.
+Fixes for all but the trunk share are committed after the release commit
+(9ef3b1b, bdd5c23, 9a14c4a, a066307); run r2 builds them and has not yet
+reached its sign-off.
 
 ## Closed and open
 
@@ -221,18 +237,25 @@ Open (each in `signoff/pending`, figures of run r1, `runs/r1-release.rst`):
 - Port-net fault: `structure`, `equiv` and `rtl` fail because the netlist
   joins a net named `m_path_tkeep[8]` to that port. Fixed in 9ef3b1b
   (nets under a port's name are renamed after `buffer_ports` and at the
-  finish); not yet run. `rtl`'s 22 register differences are not traced.
+  finish). On r1's final database with the nets renamed, all three pass in
+  full, `rtl`'s 22 registers among them (trial t6); r2 builds the fix, and
+  its sign-off has not yet run.
 - Slew: 306 pins behind `test_mode`'s inverter. Fixed in bdd5c23 (the tree
-  stage repairs with `test_mode` free, as with `scan_en`); a trial on r1's
-  placement buffered the net; not yet run through routing.
-- Hold at FF: one endpoint at -0.6 ps. The global-route repair now aims
-  20 ps above (31f0ff6); the ECO stage repairs what remains.
+  stage repairs with `test_mode` free, as with `scan_en`); r2's tree stage
+  ran it (567 buffers from its repair, r1 556), and its extracted slew is
+  not yet read.
+- Hold at FF: one endpoint at -0.6 ps. A global-route margin of 20 ps
+  (31f0ff6) put 3,814 endpoints under it in r2 and was stopped; the margin
+  is 15 again (a066307), and the ECO stage repairs what extraction shows.
 - ECO stage: on r1 it changed 16 instances, and its route was stopped 873.8
   s in, because its first pass reroutes over the whole die (about 40
   minutes here) and the sign-off would not have ended inside the session.
   It has still not routed to its end on a routed database. A full `make
   signoff` with the ECO takes about seven hours on this machine.
-- Core skew: 86.6 ps at SS after routing against the tree stage's 72.5 ps
+- Clock slew at TT and core skew at SS: 42 clock pins over 60 ps (79.4
+  ps) and 86.6 ps against 80. The ECO stage now splits each leaf whose loads
+  macros set apart (9a14c4a, trial t5); not yet routed. Core skew: 86.6 ps
+  at SS after routing against the tree stage's 72.5 ps
   estimate. The two latest registers (u_lane3.u_column_response.retry_tag[1]
   and [2], 383.9 ps) are the far loads of one leaf of 32, 30 um from its
   buffer; without them the spread is 70.9 ps. The tree stage times leaf
@@ -241,11 +264,15 @@ Open (each in `signoff/pending`, figures of run r1, `runs/r1-release.rst`):
   measured; estimates y1 92.27%, y2 90.63%, y4 92.46%). 477 of the trunk's
   916 load pins lie in the 29 gated groups' H-trees and 244 are leaf
   buffers; the tree builder's 365 dummy loads are almost all on leaf nets,
-  so they are not the lever (`runs/r1-release.rst`).
+  so they are not the lever (`runs/r1-release.rst`). Of the 720 um of trunk
+  wire below M6, 137.7 um is one net, `delaynet_4_clk`, the only trunk net
+  that global route guides on M4 and M5 (again in r2); with it on M6 and M7
+  the share would be about 92.6%, and the pin drops hold the rest
+  (`runs/r2-release.rst`).
 - Cell count. Synthesis gives 78,012 cells and the block has 92,252 after
   global route (r1), against the specification's estimate of about 50,000
   placed cells. `TAGS` stays at 128 because 64 tags cannot sustain the
   throughput goal at a latency of 100 cycles (`runs/i1-place.rst`).
-- Date-based rules: the ECO's extraction, the views and the timing reports
-  depend on the common scripts by date, not by content, so an edited script
-  rebuilds them (seen in r1).
+- Date-based rules: closed by 462e71d, after r2 started: every rule
+  without a signature names its source files by content stamps. r2's own
+  make still runs the date-based rules.
