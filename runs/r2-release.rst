@@ -159,6 +159,14 @@ about 92.6%; the 95% bar needs the pin drops cut by about a third as well.
 Why the router leaves that net low is not yet traced (it is a clock net,
 and it drives only buffers).
 
+What limits the share: the pin drops alone, at 0.52 um a pin over r1's
+1,126 trunk pins, are 7.3% of r1's 7,989.1 um of trunk wire, so with every
+net routed on M6 and M7 between its pins the share would still be about
+92.7%. The 95% bar needs about 1.5 times the trunk wire per trunk pin, or
+fewer pins for the same wire: fewer and longer trunk nets, as issue 9
+asks, most of all in the 29 gated groups, which hold 477 of the 916 load
+pins. That is a change of the tree stage, for a later run.
+
 Rules by content
 ----------------
 

@@ -267,8 +267,10 @@ Open (each in `signoff/pending`, figures of run r1, `runs/r1-release.rst`):
   so they are not the lever (`runs/r1-release.rst`). Of the 720 um of trunk
   wire below M6, 137.7 um is one net, `delaynet_4_clk`, the only trunk net
   that global route guides on M4 and M5 (again in r2); with it on M6 and M7
-  the share would be about 92.6%, and the pin drops hold the rest
-  (`runs/r2-release.rst`).
+  the share would be about 92.6%. The pin drops (0.52 um a pin over 1,126
+  pins) hold the rest and cap the share near 92.7% for this tree: 95% needs
+  about 1.5 times the trunk wire per trunk pin, fewer and longer trunk nets,
+  a change of the tree stage (`runs/r2-release.rst`).
 - Cell count. Synthesis gives 78,012 cells and the block has 92,252 after
   global route (r1), against the specification's estimate of about 50,000
   placed cells. `TAGS` stays at 128 because 64 tags cannot sustain the
