@@ -156,8 +156,14 @@ on M4 and M5, and it does so again in r2 (``9_groute.odb``: M4 107.2 and
 M5 134.5 um of guides). The other 209 nets hold 582 um below M6, 0.52 um
 a pin, in the pin drops. With that one net on M6 and M7 the share would be
 about 92.6%; the 95% bar needs the pin drops cut by about a third as well.
-Why the router leaves that net low is not yet traced (it is a clock net,
-and it drives only buffers).
+It is low from the first global route on: a session that read r2's
+``8_cts.odb`` with the stage's layer ranges and SDC and ran only
+``global_route`` (1 thread, outside make) gave it the same guides (M4
+107.2, M5 134.5, M6 and M7 12.0 um each), while the router counted 896
+clock nets. The net is a clock net, has no non-default rule, and drives
+only buffers (``delaybuf_2_clk``, ``clkbuf_leaf_3_clk``,
+``clkbuf_leaf_1_clk``, over 95 by 130 um); why the router takes it below
+its clock layer range is not traced.
 
 What limits the share: the pin drops alone, at 0.52 um a pin over r1's
 1,126 trunk pins, are 7.3% of r1's 7,989.1 um of trunk wire, so with every
