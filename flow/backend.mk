@@ -42,7 +42,7 @@ $(B)/9_route.odb: $(B)/sig/route
 $(B)/9_route.spef: $(B)/9_route.odb $(call stamp,$(COMMON) $(SCRIPTS)/eco_extract.tcl)
 	$(call run,eco_extract,$(OPENROAD) $(SCRIPTS)/eco_extract.tcl)
 
-$(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SDC_FUNC) FORCE
+$(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl $(SDC_FUNC) FORCE
 	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_% ECO_%)
 
 $(B)/10_eco_place.odb: $(B)/sig/eco
@@ -54,7 +54,7 @@ $(B)/sig/eco_route: $(B)/10_eco_place.odb $(COMMON) $(SCRIPTS)/eco_route.tcl $(S
 $(B)/10_eco.odb: $(B)/sig/eco_route
 	$(call run,eco_route,bash $(SCRIPTS)/eco_route.sh)
 
-$(B)/reports/eco_after.txt: $(B)/10_eco.odb $(call stamp,$(BACKEND) $(SCRIPTS)/eco_report.tcl $(SDC_FUNC))
+$(B)/reports/eco_after.txt: $(B)/10_eco.odb $(call stamp,$(BACKEND) $(SCRIPTS)/eco_report.tcl $(SCRIPTS)/clock_slew.tcl $(SDC_FUNC))
 	$(call run,eco_report,$(OPENROAD) $(SCRIPTS)/eco_report.tcl)
 
 # fill, database, GDS and picture
@@ -113,7 +113,7 @@ backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS
 	@if python3 $(CHECKS)/skew.py $(BACKEND_SETTINGS) -- $(B)/bad/macro_window.txt; \
 	then echo "the check passed a macro clocked after the register mean"; exit 1; fi
 	python3 tests/cases/eco_faults.py $(B)/reports $(B)/bad
-	@for fault in fallback violations corner; do \
+	@for fault in fallback violations corner clock; do \
 	  if python3 $(CHECKS)/eco.py $(BACKEND_SETTINGS) -- $(B)/bad/eco_$$fault >$(B)/bad/eco_$$fault.log 2>&1; \
 	  then echo "the ECO check passed reports with the fault $$fault"; exit 1; fi; done
 	@echo "every check failed on its faulty input"

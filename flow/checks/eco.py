@@ -3,8 +3,9 @@
 
 Passes only when the ECO's nets were routed (no fall-back to the routed
 database without the change), the router left no violation and no antenna
-violation, and the timing after the change was read at every corner of the
-settings. It does not judge slack or slew: sign-off does.
+violation, and the timing and the clock slew after the change were read at
+every corner of the settings. It does not judge slack or slew: sign-off
+does.
 
 usage: eco.py SETTINGS... -- REPORTS_DIR
 """
@@ -19,6 +20,8 @@ AFTER = re.compile(
     r"^after the change\s+(\S+)\s+setup wns\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps\s+"
     r"hold wns\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps$")
 SLEW = re.compile(r"^pins over their slew limit at some corner: (\d+)$")
+CLOCK = re.compile(r"^clock slew at (\S+): (\d+) of (\d+) clock pins over ([\d.]+) ps, "
+                   r"worst (-?[\d.]+) ps at (\S+)$")
 
 
 def read_settings(paths):
@@ -68,6 +71,7 @@ def main():
     after = reports / "eco_after.txt"
     seen = {}
     slew = None
+    clock = None
     if not after.exists():
         failures.append(f"{after}: missing")
     else:
@@ -82,6 +86,10 @@ def main():
             if match:
                 slew = int(match.group(1))
                 continue
+            match = CLOCK.match(line.strip())
+            if match:
+                clock = match.groups()
+                continue
             failures.append(f"{after}:{number}: unparsed line: {line.strip()}")
         for corner in corners:
             if corner not in seen:
@@ -94,12 +102,19 @@ def main():
             failures.append(f"{after}: no count of slew misses")
         else:
             print(f"pins over their slew limit after the change: {slew}")
+        if clock is None:
+            failures.append(f"{after}: no clock slew after the change")
+        else:
+            corner, over, pins, limit, worst, pin = clock
+            print(f"clock slew after the change at {corner}: {over} of {pins} clock pins over {limit} ps, "
+                  f"worst {worst} ps at {pin}")
 
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:
         return 1
-    print("PASS  the ECO's nets routed without violation, timing read at " + ", ".join(corners))
+    print("PASS  the ECO's nets routed without violation, timing read at " + ", ".join(corners)
+          + f", clock slew read at {clock[0]}")
     return 0
 
 

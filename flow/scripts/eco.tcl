@@ -156,54 +156,18 @@ proc stronger {master} {
 }
 
 # clock slew at TT
-# Sign-off holds every clock pin to 60 ps of slew at TT. The tree stage
-# clusters leaves up to CTS_CLUSTER_DIAMETER_UM across and times their wires
-# at M5's resistance, but the router puts leaves on M2 to M4 and around the
-# macros, so a leaf whose loads lie on both sides of a macro can pass that
-# limit at its far loads (run r1: 42 pins up to 79.4 ps on six clock nets;
-# the worst leaf, 32 loads across two macros, also held the two latest
-# registers of the SS core skew). Such a leaf is split into the groups of its loads
-# (split_leaf). A clock net that cannot be split gets a stronger driver.
-# The slews are read at TT on the extracted wires, against sign-off's limit
-# (clock_slew_ps of 'signoff help limits', 60 ps for this kit at the typical
-# corner) less a margin of 4 ps, for the other changes of this stage.
-set clock_slew_corner TT
-set clock_slew_limit_ps 60
+# Sign-off holds every clock pin to 60 ps of slew at TT (clock_slew.tcl). The
+# tree stage clusters leaves up to CTS_CLUSTER_DIAMETER_UM across and times
+# their wires at M5's resistance, but the router puts leaves on M2 to M4 and
+# around the macros, so a leaf whose loads lie on both sides of a macro can
+# pass that limit at its far loads (run r1: 42 pins up to 79.4 ps on six
+# clock nets; the worst leaf, 32 loads across two macros, also held the two
+# latest registers of the SS core skew). Such a leaf is split into the groups
+# of its loads (split_leaf). A clock net that cannot be split gets a stronger
+# driver. The slews are read on the extracted wires, against the limit less a
+# margin of 4 ps, for the other changes of this stage.
+source [file join [file dirname [info script]] clock_slew.tcl]
 set clock_slew_margin_ps 4
-proc pin_slew {pin corner} {
-  sta::redirect_string_begin
-  report_slews -scenes $corner $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^\s+(-?[0-9.]+):(-?[0-9.]+)\s+v\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> - rise - fall]} {
-    error "the slew of [get_full_name $pin] could not be read: $text"
-  }
-  return [expr {max($rise, $fall)}]
-}
-
-# clock nets with a load over the limit: net name -> worst slew
-proc clock_slew_nets {corner limit} {
-  set nets {}
-  set pins 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr pins
-      set slew [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
-      if {$slew > $limit && (![dict exists $nets [$net getName]] || $slew > [dict get $nets [$net getName]])} {
-        dict set nets [$net getName] $slew
-      }
-    }
-  }
-  if {!$pins} {
-    error "no clock pin found to read its slew"
-  }
-  return $nets
-}
 
 # The loads of a leaf are cut into groups wherever two neighbours along the
 # longer side of their box stand more than clock_split_gap_um apart (run r1:

@@ -19,6 +19,10 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 report_corners $summary "after the change"
+source [file join [file dirname [info script]] clock_slew.tcl]
+set out [open $summary a]
+puts $out [clock_slew_line $clock_slew_corner $clock_slew_limit_ps]
+close $out
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]

@@ -151,7 +151,7 @@ project's own checks:
 |---|---|---|
 | floorplan, scan and constraints | `checks` | outline, utilization, macros, chains, both modes' constraints |
 | rule figures, SLVT, skew | `backend-checks` | trunk wire on M6 and M7, padded cells, reserved tracks, SLVT share, core skew |
-| ECO stage | `eco-checks` | the ECO's nets routed with no violation and no fall-back to the unchanged routed database; timing after it read at every corner |
+| ECO stage | `eco-checks` | the ECO's nets routed with no violation and no fall-back to the unchanged routed database; timing after it read at every corner, and the clock slew at TT (reported, not judged) |
 | LEF abstract | `views-checks` | no shape on a reserved track, every port once, pin sides and order, supply pins on M9 (each Liberty view is compared with the block's own port timing as `make views` builds it) |
 | scan shift | `scan-sim` | every chain shifts a pattern with its length and polarity |
 | four-state reset | `reset-sim` | no control output unknown after reset (Icarus) |
@@ -160,7 +160,7 @@ project's own checks:
 
 `backend-checks-bad`, `sim-checks-bad` and `views-checks-bad` run each own
 check on a faulty input and fail unless every one fails (`eco-checks` is
-run on three faulty report sets inside `backend-checks-bad`). A miss of either kind stands in
+run on four faulty report sets inside `backend-checks-bad`). A miss of either kind stands in
 `signoff/pending` with its figure. `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`, which run r1 wrote. In run r1 the stages through
 global route took 74 minutes on 8 threads (placement 13, tree 42, global
