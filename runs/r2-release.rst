@@ -173,6 +173,20 @@ fewer pins for the same wire: fewer and longer trunk nets, as issue 9
 asks, most of all in the 29 gated groups, which hold 477 of the 916 load
 pins. That is a change of the tree stage, for a later run.
 
+ECO report: clock slew after the change
+---------------------------------------
+
+The ECO stage's report (``eco_report.tcl``, 6f67afc)
+now writes the clock slew at TT after the change, read as ``eco.tcl`` reads
+it (``flow/scripts/clock_slew.tcl``), and ``eco-checks`` prints it and
+fails when the line is missing (a fourth faulty report set in
+``backend-checks-bad``). On r1's routed database, with TT alone loaded
+(outside make): "clock slew at TT: 43 of 15468 clock pins over 60 ps, worst
+79.4 ps at u_lane3.u_column_response.retry_tag[2]/CLK", the pin and figure
+of r1's ``clocks`` miss (the sign-off counts 42 of its 14,169 register clock
+pins). The check passed a report set with the line and failed each of the
+four faulty sets.
+
 Rules by content
 ----------------
 
