@@ -197,6 +197,11 @@ under ``build/rwe/stamp/``, which is rewritten only when the file's hash
 changes. Tried in a scratch build folder on r2's placement with
 ``make checks``: a second make, and one after touching ``dump.tcl``, ran no
 stage; a changed ``dump.tcl`` ran both dumps again, and so did restoring it.
+``make ci-flow`` (placement and its checks, the part of CI that the change
+touches) from an empty build folder at 4caa681 with one thread: every stage
+ran and both checks passed (floorplan and scan 12,045 passes, constraints
+0 failures); placement took 1,026.8 s and gave r2's cell counts and
+timing; a second ``make ci-flow`` ran no stage.
 r2's own make started before this change and runs the date-based rules; the
 first make after it rebuilds each such rule once, since no stamp exists
 yet, and with it the ECO stage (the extraction's SPEF carries its date).
