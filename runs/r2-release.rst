@@ -70,6 +70,39 @@ again at 06:19 with nothing beside it; global route and everything before
 it were reused by their signatures. Pass 0 of the first start had ended
 at 30,074 violations after 47 minutes (r1: 30,338 after 50.6 minutes).
 
+The second start took 9,465.9 s at up to 35.6 GB and left no violation
+after pass 7 (passes 0 to 7: 30,074, 5,168, 3,944, 159, 8, 3, 3, 0; r1
+30,338 to 0 in 10,609 s), with 0 antenna violations.
+
+ECO stage on r2
+---------------
+
+``eco_extract`` (81.9 s) and ``eco`` (469.4 s, 6.6 GB) ran at a066307's
+scripts, which hold 9a14c4a's ECO stage. Before the change, on the extracted
+wires:
+
+====== =========== ============ ==================================
+Corner Setup (ps)  Hold (ps)    Note
+====== =========== ============ ==================================
+SS     +15.6       +12.7
+TT     +137.8      +6.6
+FF     +202.8      -4.2         -9.9 ps in all
+====== =========== ============ ==================================
+
+No pin is over its slew limit at any corner (r1: 306 behind
+``test_mode``'s inverter), so the tree stage's repair with ``test_mode``
+free closed that miss at its cause. Ten clock nets have a load over 56 ps
+at TT; the worst are ``clknet_leaf_70_clk_regs`` at 89.2 ps,
+``delaynet_4_clk`` 74.5, ``clknet_leaf_184_clk_regs`` 69.4 and
+``clknet_leaf_169_clk_regs`` 63.6 ps. The stage made the same 11 copies on
+the same 7 leaves as trial t5 on r1, and sized up three drivers
+(``delaybuf_4_clk`` and ``clkbuf_0_u_lane3.u_column_response.decide_clock``
+BUFx16f to BUFx24, ``clkbuf_leaf_6_u_lane0.u_sampler.stage_clock`` BUFx8 to
+BUFx10, a leaf in one group); in all 53 instances new or resized, 109 nets
+to route. Its route (``eco_route``) started at 09:07 and was stopped at
+09:10 with make, since it takes about 45 minutes and the session's landing
+time had passed; nothing after it ran.
+
 ECO stage: the clock leaf split, tried on r1's routed database
 --------------------------------------------------------------
 
@@ -209,8 +242,11 @@ yet, and with it the ECO stage (the extraction's SPEF carries its date).
 Where r2 stands
 ---------------
 
-At the time of this record, r2's detailed route runs (second start). Not
-yet run on r2: the ECO stage and its route, the finish, the views, the own
-checks and the sign-off. Their figures, and whether the fixes close
-``electrical`` (the tree stage's repair with ``test_mode`` free),
-``slack`` at FF and ``clocks`` (the ECO stage), come with the run's end.
+r2 stands at its ECO stage: detailed route is clean and saved, and the
+ECO stage's placement (``10_eco_place.odb``) is written. Not yet run on
+r2: the ECO's route, the ECO report, the finish, the views, the own checks
+and the sign-off; there is no r2 verdict. Read so far: ``electrical``'s
+cause is gone (no slew pin at extraction); hold at FF is -4.2 ps before the
+ECO's repair; the clock slew at TT waits for the ECO's route. The next make
+in this folder, at the current commit, extracts once more (the stamps are
+new), runs the ECO again and routes it.

@@ -41,6 +41,8 @@ r1     544e749  signoff      +0.011     0.000     -0.001       0         0      
 r1     544e749  own checks   +0.011     0.000     -0.001       0         0         13,411       trunk 90.99%, SS skew 86.6 ps (miss); eco, sim checks fail; padding, tracks, SLVT pass
 r2     88eca0c  cts          +0.005     0.000     +0.015       not run   not run   n/a          test_mode freed for repair_design: 567 buffers (r1 556); skew estimate 72.5 ps SS as r1
 r2     a066307  groute       +0.012     0.000     +0.015       0         not run   n/a          hold margin 15 (20 stopped: 3,814 endpoints); 391 hold buffers; 92,266 cells
+r2     a066307  droute       +0.016     0.000     -0.004       0         0         n/a          clean after pass 7, 9,466 s, 35.6 GB; extracted: FF hold -4.2 ps, 0 slew pins (r1 306)
+r2     a066307  eco          n/a        n/a       n/a          n/a       n/a       n/a          10 clock nets over 56 ps TT, 11 copies, 3 drivers sized; route stopped at landing time
 t5     9a14c4a  eco trial    n/a        n/a       n/a          n/a       n/a       n/a          clock leaf split on r1's routed db: 9 nets over 56 ps TT, 11 copies, 46 hold buffers; not routed
 t6     9a14c4a  logic trial  n/a        n/a       n/a          n/a       n/a       n/a          signoff rtl, structure, equiv pass on r1's final db with port nets renamed
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================

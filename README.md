@@ -50,10 +50,14 @@ Fixes for all but the trunk share are committed after r1, and run r2
 (`runs/r2-release.rst`) builds them in r1's build folder: the port nets
 renamed (9ef3b1b, 7fc3d3e), the tree stage's repair with `test_mode` free
 (bdd5c23), and the ECO stage's clock leaf split with its fall-back
-(9a14c4a). r2 has run through global route (no overflow, SS setup +12.4 ps,
-hold +32.6 / +21.6 / +15.0 ps at SS / TT / FF) and its detailed route runs;
-the ECO stage, the finish, the views, the own checks and the sign-off on r2
-are not yet run. Trials outside make (`runs/r2-release.rst`):
+(9a14c4a). r2 has routed clean (no overflow at global route; no violation
+after the seventh pass of detailed route) and run the ECO stage's repair.
+On its extracted wires no pin is over its slew limit (r1: 306, so the
+`test_mode` fix holds and its pending rows are removed), SS setup is +15.6
+ps, and hold is +12.7 / +6.6 / -4.2 ps at SS / TT / FF before the ECO's
+repair; 10 clock nets have a load over 56 ps at TT, and the ECO stage split
+7 leaves and sized up 3 drivers. The ECO's route, the finish, the views, the
+own checks and the sign-off on r2 are not yet run, so r2 has no verdict. Trials outside make (`runs/r2-release.rst`):
 
 - on r1's final database with its port nets renamed, the sign-off's `rtl`,
   `structure` and `equiv` pass in full, `rtl`'s 22 registers among them
@@ -240,10 +244,10 @@ Open (each in `signoff/pending`, figures of run r1, `runs/r1-release.rst`):
   finish). On r1's final database with the nets renamed, all three pass in
   full, `rtl`'s 22 registers among them (trial t6); r2 builds the fix, and
   its sign-off has not yet run.
-- Slew: 306 pins behind `test_mode`'s inverter. Fixed in bdd5c23 (the tree
-  stage repairs with `test_mode` free, as with `scan_en`); r2's tree stage
-  ran it (567 buffers from its repair, r1 556), and its extracted slew is
-  not yet read.
+- Slew: 306 pins behind `test_mode`'s inverter in r1. Fixed in bdd5c23 (the
+  tree stage repairs with `test_mode` free, as with `scan_en`); r2's routed
+  and extracted database has no pin over its slew limit. Sign-off has not
+  yet judged it.
 - Hold at FF: one endpoint at -0.6 ps. A global-route margin of 20 ps
   (31f0ff6) put 3,814 endpoints under it in r2 and was stopped; the margin
   is 15 again (a066307), and the ECO stage repairs what extraction shows.
