@@ -99,9 +99,9 @@ the same 7 leaves as trial t5 on r1, and sized up three drivers
 (``delaybuf_4_clk`` and ``clkbuf_0_u_lane3.u_column_response.decide_clock``
 BUFx16f to BUFx24, ``clkbuf_leaf_6_u_lane0.u_sampler.stage_clock`` BUFx8 to
 BUFx10, a leaf in one group); in all 53 instances new or resized, 109 nets
-to route. Its route (``eco_route``) started at 09:07 and was stopped at
-09:10 with make, since it takes about 45 minutes and the session's landing
-time had passed; nothing after it ran.
+to route. Its route (``eco_route``) started at 09:07 and was stopped
+with make a minute later, since it takes about 45 minutes and the
+session's landing time had passed; nothing after it ran.
 
 ECO stage: the clock leaf split, tried on r1's routed database
 --------------------------------------------------------------
