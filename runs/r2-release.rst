@@ -239,14 +239,93 @@ r2's own make started before this change and runs the date-based rules; the
 first make after it rebuilds each such rule once, since no stamp exists
 yet, and with it the ECO stage (the extraction's SPEF carries its date).
 
+ECO route, finish, views and own checks (468c9a3)
+-------------------------------------------------
+
+``make eco finish`` at 468c9a3 in the same folder. The content stamps were
+new, so the extraction ran again (62.1 s) and with it the ECO stage (385.7
+s, 6.6 GB), which made the same change as before: 53 instances new or
+resized, 109 nets to route, 59 of them with their wires taken up, 20 new
+nets given a guide over their pins.
+
+Its route (``eco_route.sh``, 14 threads, up to 34.8 GB) did not end:
+
+* try 1: pass 0 of the router left 801 violations (31.8 minutes), pass 1
+  250; in pass 2 the router stopped with DRT-1231 (no access point) on
+  ``u_lane3.u_row_request.req_addr[29]/SE``, a scan-enable pin on a net the
+  change did not touch;
+* try 2, with that net's wires taken up as well: 802 and 250 violations,
+  then DRT-1231 in pass 2 on ``u_axil_slave.write_address[5]/SE``;
+* try 3 was stopped by hand 19 minutes in, at 12:15, because a third full
+  try and the sign-off would not both have ended inside the session.
+
+The stage fell back to the routed database (``reports/eco_route_failed.txt``),
+so r2's final database is ``9_route.odb`` without the ECO's change, and
+``eco-checks`` fails. The cause of the 802 violations in pass 0 is not
+traced: on r1's database an ECO of 16 instances had 0 violations at 20% of
+pass 0. The violation report of pass 0 (a trial that routes one pass with
+``-output_drc``) is the next step; it needs the machine's memory alone.
+
+The ECO report on the fallback (414.2 s): SS setup +15.6 ps, hold +12.7 /
++6.6 / -4.2 ps at SS / TT / FF (-9.9 ps in all), 0 pins over their slew
+limit, and "clock slew at TT: 49 of 15468 clock pins over 60 ps, worst
+89.2 ps at u_lane0.u_path.write_pointer[3]/CLK". The finish took 52.9 s.
+
+Sign-off of r2
+--------------
+
+``make signoff SIGNOFF_FLAGS="--record"`` at 468c9a3 with ``signoff/pending``
+set to r2's misses (12:24 to 14:35; the views and own checks beside it).
+Verdict line::
+
+  SIGNOFF OPEN rwe (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that r1 failed on the port-net fault now passes: ``structure``,
+``equiv``, ``rtl`` (7 of 7 items, 2,126 s; 4 of 46,663 compare points rest
+on 20,000 random cycles, as the tool notes), and ``electrical``. ``ir``:
+VDD 1.01% (7.09 mV), VSS 0.97% (6.78 mV). Open, both in
+``signoff/pending``:
+
+* ``slack``: hold/func/FF and hold/shift/FF -4.2 ps,
+  u_lane1.u_row_capture.head_data[62]/QN to u_lane1.u_row_response.entry[62]/D,
+  4 of 30,066 endpoints, -9.9 ps in all. SS setup +15.6 ps.
+* ``clocks``: slew/func/TT and slew/shift/TT 89.2 ps at
+  u_lane0.u_path.write_pointer[3]/CLK, 47 of 14,169 pins over 60 ps.
+
+Both are what the ECO stage's change repairs; its route is what failed.
+
+Own checks (``build/rwe/reports/own_checks.txt``): ``checks``,
+``backend-checks-bad``, ``sim-checks`` (16 chains, 14,162 flops, 1,046
+shift cycles; reset 27 outputs defined; feedthrough 2 cycles on all 576
+bits; loop latency 6 cycles), ``sim-checks-bad``, ``views-checks`` and
+``views-checks-bad`` pass; ``backend-checks`` fails (trunk share 89.83% of
+8,006.0 um in 210 nets, against 95%; core skew at SS 84.6 ps against 80, TT
+69.5 and FF 61.8 ps; padding, reserved tracks and SLVT 1.72% pass) and
+``eco-checks`` fails (the fallback). ``runs/signoff.csv`` is written by
+this run's ``--record``.
+
+Trial t7: short trunk levels removed at the tree stage
+------------------------------------------------------
+
+In a scratch worktree and build folder, from r2's ``7_place.odb``, 4
+threads: right after ``clock_tree_synthesis``, every tree buffer whose
+output net drives only buffers and spans less than 10 um (half-perimeter)
+was removed and its loads joined its input net. The stage printed "trunk
+before collapse: 170 nets, 887 pins, 4675.8 um of half-perimeter" and
+"after collapse: 18 buffers removed; 152 nets, 851 pins". 36 pins at about
+0.5 um each is under half a point of share, so that is not the lever; most
+of the 1,126 routed trunk pins of r1 come after the tree builder (delay and
+macro buffers, the gated groups' roots). The trial was stopped after the
+gated branches had been hung again, to leave the cores to the sign-off;
+the change is not landed.
+
 Where r2 stands
 ---------------
 
-r2 stands at its ECO stage: detailed route is clean and saved, and the
-ECO stage's placement (``10_eco_place.odb``) is written. Not yet run on
-r2: the ECO's route, the ECO report, the finish, the views, the own checks
-and the sign-off; there is no r2 verdict. Read so far: ``electrical``'s
-cause is gone (no slew pin at extraction); hold at FF is -4.2 ps before the
-ECO's repair; the clock slew at TT waits for the ECO's route. The next make
-in this folder, at the current commit, extracts once more (the stamps are
-new), runs the ECO again and routes it.
+r2 is signed off OPEN, not PASS: slack (FF hold, -4.2 ps) and clocks (TT
+clock slew, 89.2 ps) are open, and both wait for an ECO route that ends.
+The own checks ``backend-checks`` (trunk share, SS core skew) and
+``eco-checks`` fail. Next: read pass 0's violations of the ECO route on
+r2's ``10_eco_place.odb``, and change the tree stage for the trunk share
+and for leaves that macros set apart, so that the clock slew is met before
+routing rather than by the ECO.

@@ -45,10 +45,13 @@ r2     a066307  droute       +0.016     0.000     -0.004       0         0      
 r2     a066307  eco          n/a        n/a       n/a          n/a       n/a       n/a          10 clock nets over 56 ps TT, 11 copies, 3 drivers sized; route stopped at landing time
 t5     9a14c4a  eco trial    n/a        n/a       n/a          n/a       n/a       n/a          clock leaf split on r1's routed db: 9 nets over 56 ps TT, 11 copies, 46 hold buffers; not routed
 t6     9a14c4a  logic trial  n/a        n/a       n/a          n/a       n/a       n/a          signoff rtl, structure, equiv pass on r1's final db with port nets renamed
+r2     468c9a3  eco route    n/a        n/a       n/a          n/a       n/a       n/a          802 violations after pass 0; DRT-1231 twice in pass 2; try 3 stopped; fell back
+r2     468c9a3  signoff      +0.016     0.000     -0.004       0         0         13,411       SIGNOFF OPEN: 26 passed; open slack (FF hold, 4 endpoints), clocks (TT slew 89.2 ps)
+t7     468c9a3  cts trial    n/a        n/a       n/a          n/a       n/a       n/a          short trunk levels removed at the tree stage: 18 buffers, 887 to 851 trunk pins; stopped
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 (runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
 detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 ``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4), ``r1-release.rst``
-(the release run r1), ``r2-release.rst`` (run r2 and trials t5 and t6).
+(the release run r1), ``r2-release.rst`` (run r2 and trials t5 to t7).

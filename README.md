@@ -15,90 +15,62 @@ run records in `runs/`.
 
 ## Status
 
-![routed layout of run r1 (M3, M4, M6, M7)](doc/route.png)
+![routed layout of run r2 (M3, M4, M6, M7)](doc/route.png)
 
-Not signed off. Run r1, the release run of 1.0, is one `make signoff` from
-an empty build folder at commit 544e749 (`runs/r1-release.rst`). It routed
-the full-size design with no violation and ran `signoff run
-signoff/rwe.toml` in full, both modes at SS, TT and FF, to its verdict:
+Not signed off. Run r2 (`runs/r2-release.rst`) is `make signoff` at commit
+468c9a3 in r1's build folder, which reused the stages whose inputs were
+unchanged. It routed clean (no violation after the seventh pass), ran the
+ECO stage, the finish, the views and the own checks, and `signoff run
+signoff/rwe.toml --record` in full, both modes at SS, TT and FF:
 
-    SIGNOFF FAIL rwe (not signed off): 21 passed; failed: equiv, rtl, structure, ir, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rwe (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Against run x1, slack and IR drop have closed at their cause: setup at SS
-is +10.9 ps (x1 -16.1), hold at SS and TT +13.3 and +8.7 ps, and the static
-drop 1.02% on VDD and 0.97% on VSS (x1 3.43% and 2.19%). What is left:
+Against r1 (SIGNOFF FAIL), `structure`, `equiv`, `rtl`, `electrical` and
+`ir` pass, and the simulation checks run and pass on the final netlist.
+What is left, each in `signoff/pending`:
 
-- one hold endpoint at FF, -0.6 ps, which the ECO stage would have
-  repaired; its route was stopped for session time and the stage fell back
-  to the routed database (own check `eco-checks`);
-- 306 pins over Liberty's 320 ps slew, all in the cone of `test_mode`'s
-  inverter (282 loads, 5.7 ns), which case analysis hid from repair once
-  placement stopped keeping the synthesis buffers;
-- `structure`, `equiv` and `rtl`: the netlist written from the final
-  database joins a net named `m_path_tkeep[8]` to that port (a second
-  driver and a loop), because placement's buffer removal and port buffering
-  left the merged net of eight equal outputs under the port's name; `rtl`
-  also finds 22 registers that differ or are undecided, not yet traced;
-- `clocks`: 42 clock pins over the 60 ps clock slew at TT (worst 79.4 ps),
-  the far loads of one leaf, which also make the core skew at SS 86.6 ps
-  against 80 (own check; 70.8 at TT, 63.6 at FF);
-- own checks: trunk share 90.99% against 95%; the simulation checks could
-  not compile r1's netlist (the port-net fault), and pass on it once its
-  port nets are renamed.
+- `slack`: hold at FF -4.2 ps (4 of 30,066 endpoints, both modes);
+- `clocks`: 47 clock pins over the 60 ps clock slew at TT, worst 89.2 ps;
+- own check `eco-checks`: the ECO stage repairs both misses above, but its
+  route stopped twice on DRT-1231 after 802 violations in its first pass,
+  and the third try was stopped for session time; the stage fell back to
+  the routed database;
+- own check `backend-checks`: trunk share 89.83% against 95%, and core skew
+  at SS 84.6 ps against 80.
 
-Fixes for all but the trunk share are committed after r1, and run r2
-(`runs/r2-release.rst`) builds them in r1's build folder: the port nets
-renamed (9ef3b1b, 7fc3d3e), the tree stage's repair with `test_mode` free
-(bdd5c23), and the ECO stage's clock leaf split with its fall-back
-(9a14c4a). r2 has routed clean (no overflow at global route; no violation
-after the seventh pass of detailed route) and run the ECO stage's repair.
-On its extracted wires no pin is over its slew limit (r1: 306, so the
-`test_mode` fix holds and its pending rows are removed), SS setup is +15.6
-ps, and hold is +12.7 / +6.6 / -4.2 ps at SS / TT / FF before the ECO's
-repair; 10 clock nets have a load over 56 ps at TT, and the ECO stage split
-7 leaves and sized up 3 drivers. The ECO's route, the finish, the views, the
-own checks and the sign-off on r2 are not yet run, so r2 has no verdict. Trials outside make (`runs/r2-release.rst`):
-
-- on r1's final database with its port nets renamed, the sign-off's `rtl`,
-  `structure` and `equiv` pass in full, `rtl`'s 22 registers among them
-  (trial t6), so their pending rows are removed (a066307);
-- on r1's routed database, the ECO stage found 9 clock nets with a load
-  over 56 ps at TT, made 11 buffer copies on 7 leaves whose loads macros set
-  apart, and sized up two drivers (trial t5); its route was not tried.
-
-Each miss of r1 that no trial has cleared stands in `signoff/pending` with
-its figure. The picture shows r1's routed layout (M3, M4, M6 and M7; the kit
-has no layout of the SRAM macros, which show as dark rectangles).
+The picture shows r2's routed layout (M3, M4, M6 and M7; the kit has no
+layout of the SRAM macros, which show as dark rectangles), written by
+`flow/scripts/picture.py`.
 
 The table gives the targets against measured results; each figure names the
 run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF FAIL: equiv, rtl, structure, ir (only x1's stale pending rows), slack (FF hold), clocks (leaf slew at TT); electrical open (listed); 21 checks pass | r1, 544e749 |
-| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +10.9 ps; hold SS +13.3, TT +8.7, FF -0.6 ps (1 endpoint); TT setup +153.7 ps, FF setup +218.5 ps (x1: SS setup -16.1, hold -6.8 / -3.2 / -5.2 ps) | r1, 544e749 |
-| Timing, `shift` | setup and hold >= 0 at 10 ns | setup +4,799.3 ps at SS; hold as in `func` | r1, 544e749 |
-| Slew | Liberty's 320 ps | 306 pins over at every corner, worst 5,714.5 ps at SS, all behind `test_mode`'s inverter (x1: 36 pins) | r1, 544e749 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF OPEN: 26 passed; open: slack (FF hold), clocks (TT clock slew) (r1: SIGNOFF FAIL) | r2, 468c9a3 |
+| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +15.6 ps; hold SS +12.7, TT +6.6, FF -4.2 ps (4 endpoints); TT setup +137.8 ps, FF setup +202.8 ps (x1: SS setup -16.1, hold -6.8 / -3.2 / -5.2 ps) | r2, 468c9a3 |
+| Timing, `shift` | setup and hold >= 0 at 10 ns | hold as in `func` (FF -4.2 ps); every other item passes | r2, 468c9a3 |
+| Slew | Liberty's 320 ps | 0 pins over at every corner (`electrical` passes; r1: 306 behind `test_mode`'s inverter) | r2, 468c9a3 |
 | Timing after global route, `func` | estimate | SS setup +23.3 ps; hold SS +33.4, TT +21.6, FF +14.8 ps (r2: +12.4 ps; +32.6, +21.6, +15.0 ps) | r1, 544e749 (equal to y4, e796052); r2, a066307 |
 | Global route | no overflow, reserved tracks blocked | no overflow, 28.70% of resources | r1, 544e749 |
 | Detailed route | no violation | 0 violations after the seventh pass, 0 antenna violations, 10,609 s on 14 threads; signoff drc and lvs pass | r1, 544e749 |
-| ECO stage | repairs the last misses on the routed database | 16 instances changed on extracted timing; route stopped for session time 873.8 s in, fell back (`eco-checks` fails) | r1, 544e749 |
+| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route: 802 violations after pass 0, DRT-1231 twice in pass 2, third try stopped; fell back (`eco-checks` fails) | r2, 468c9a3 |
 | Power | (recorded) | 208.53 mW at TT on the bench's workload run at 1.0 GHz (x1: 216.65 mW) | r1, 544e749 |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 (signoff bench, 16 of 16 items) | r1, 544e749 |
 | Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | r1, 544e749 |
-| Loop latency | <= 7 cycles | not run on r1 (`sim-checks` stopped at `scan-sim`); 6 cycles on x1 | x1, 0d2d862 |
-| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and r1's final netlist with its port nets renamed (trial outside make; in r1's make the check did not run) | r1, 544e749 and 7fc3d3e |
-| Scan chains | 16, within 10% | 16 chains, 14,162 flops, shift with length and polarity in r1's final netlist with its port nets renamed (trial outside make); in r1's make `scan-sim` could not compile the netlist (port-net fault) | r1, 544e749 and 7fc3d3e |
-| Reset | no control output unknown after reset | not run on r1 (`sim-checks` stopped at `scan-sim`); pass on x1 | x1, 0d2d862 |
+| Loop latency | <= 7 cycles | 6 cycles | r2, 468c9a3 |
+| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the final netlist (`sim-checks`) | r2, 468c9a3 |
+| Scan chains | 16, within 10% | 16 chains, 14,162 flops, 1,046 shift cycles with length and polarity in the final netlist (`sim-checks`) | r2, 468c9a3 |
+| Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low (`sim-checks`) | r2, 468c9a3 |
 | Cells at synthesis | about 45,000 | 78,012 (open: see runs/i1-place.rst) | r1, 544e749 |
 | Cells | about 50,000 placed | 80,057 placed, 91,667 after the tree, 92,252 after global route (taps aside) | r1, 544e749 |
 | `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
-| SLVT share | <= 28% | 1.64% on the final database (1,512 of 92,252 cells) | r1, 544e749 (own check) |
+| SLVT share | <= 28% | 1.72% on the final database (1,591 of 92,266 cells) | r2, 468c9a3 (own check) |
 | Starting utilization, outline | 48%, 2:1, at most 44,430 um2 | 48.08%, die 297.984 x 149.040 um (44,411 um2), core 296.904 x 147.960 um | r1, 544e749 |
-| Core skew | <= 80 ps | SS 86.6 ps over 13,979 registers (miss; the tree stage estimated 72.5), TT 70.8, FF 63.6 ps; macros 4.3 to 34.0 ps ahead of the register mean | r1, 544e749 (own check) |
-| Static IR drop | <= 2% per rail | VDD 1.02% (7.12 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r1, 544e749 |
-| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 90.99% of 7,989.1 um in 210 trunk nets (miss; x1 85.84%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r1, 544e749 (own check) |
-| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, crossings pass; structure, equiv and rtl fail on the port-net fault (r1); with r1's port nets renamed, structure, equiv and rtl pass in full (trial t6) | r1, 544e749; t6, 9a14c4a |
+| Core skew | <= 80 ps | SS 84.6 ps over 13,979 registers (miss), TT 69.5, FF 61.8 ps | r2, 468c9a3 (own check) |
+| Static IR drop | <= 2% per rail | VDD 1.01% (7.09 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r2, 468c9a3 |
+| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 89.83% of 8,006.0 um in 210 trunk nets (miss; r1 90.99%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r2, 468c9a3 (own check) |
+| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim, size, crossings, structure, equiv and rtl pass | r2, 468c9a3 |
 | Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r1, 544e749 |
 
 ## RTL freeze
@@ -155,7 +127,7 @@ project's own checks:
 |---|---|---|
 | floorplan, scan and constraints | `checks` | outline, utilization, macros, chains, both modes' constraints |
 | rule figures, SLVT, skew | `backend-checks` | trunk wire on M6 and M7, padded cells, reserved tracks, SLVT share, core skew |
-| ECO stage | `eco-checks` | the ECO's nets routed with no violation and no fall-back to the unchanged routed database; timing after it read at every corner, and the clock slew at TT (reported, not judged) |
+| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route: 802 violations after pass 0, DRT-1231 twice in pass 2, third try stopped; fell back (`eco-checks` fails) | r2, 468c9a3 |
 | LEF abstract | `views-checks` | no shape on a reserved track, every port once, pin sides and order, supply pins on M9 (each Liberty view is compared with the block's own port timing as `make views` builds it) |
 | scan shift | `scan-sim` | every chain shifts a pattern with its length and polarity |
 | four-state reset | `reset-sim` | no control output unknown after reset (Icarus) |
@@ -236,49 +208,30 @@ one saved database a stage, routed clean (x1, r1); setup at every corner
 and the static IR drop (r1); the own checks and their faulty inputs; the
 views and integration notes (`doc/integration.rst`).
 
-Open (each in `signoff/pending`, figures of run r1, `runs/r1-release.rst`):
+Open (each in `signoff/pending`, figures of run r2 at 468c9a3,
+`runs/r2-release.rst`; r1's port-net fault and slew miss are closed there):
 
-- Port-net fault: `structure`, `equiv` and `rtl` fail because the netlist
-  joins a net named `m_path_tkeep[8]` to that port. Fixed in 9ef3b1b
-  (nets under a port's name are renamed after `buffer_ports` and at the
-  finish). On r1's final database with the nets renamed, all three pass in
-  full, `rtl`'s 22 registers among them (trial t6); r2 builds the fix, and
-  its sign-off has not yet run.
-- Slew: 306 pins behind `test_mode`'s inverter in r1. Fixed in bdd5c23 (the
-  tree stage repairs with `test_mode` free, as with `scan_en`); r2's routed
-  and extracted database has no pin over its slew limit. Sign-off has not
-  yet judged it.
-- Hold at FF: one endpoint at -0.6 ps. A global-route margin of 20 ps
-  (31f0ff6) put 3,814 endpoints under it in r2 and was stopped; the margin
-  is 15 again (a066307), and the ECO stage repairs what extraction shows.
-- ECO stage: on r1 it changed 16 instances, and its route was stopped 873.8
-  s in, because its first pass reroutes over the whole die (about 40
-  minutes here) and the sign-off would not have ended inside the session.
-  It has still not routed to its end on a routed database. A full `make
-  signoff` with the ECO takes about seven hours on this machine.
-- Clock slew at TT and core skew at SS: 42 clock pins over 60 ps (79.4
-  ps) and 86.6 ps against 80. The ECO stage now splits each leaf whose loads
-  macros set apart (9a14c4a, trial t5); not yet routed. Core skew: 86.6 ps
-  at SS after routing against the tree stage's 72.5 ps
-  estimate. The two latest registers (u_lane3.u_column_response.retry_tag[1]
-  and [2], 383.9 ps) are the far loads of one leaf of 32, 30 um from its
-  buffer; without them the spread is 70.9 ps. The tree stage times leaf
-  wires with M5's resistance, where the router puts them on M2 to M4.
-- Clock trunk share: 90.99% against 95%, the fifth attempt (x1 85.84%
-  measured; estimates y1 92.27%, y2 90.63%, y4 92.46%). 477 of the trunk's
-  916 load pins lie in the 29 gated groups' H-trees and 244 are leaf
-  buffers; the tree builder's 365 dummy loads are almost all on leaf nets,
-  so they are not the lever (`runs/r1-release.rst`). Of the 720 um of trunk
-  wire below M6, 137.7 um is one net, `delaynet_4_clk`, the only trunk net
-  that global route guides on M4 and M5 (again in r2); with it on M6 and M7
-  the share would be about 92.6%. The pin drops (0.52 um a pin over 1,126
-  pins) hold the rest and cap the share near 92.7% for this tree: 95% needs
-  about 1.5 times the trunk wire per trunk pin, fewer and longer trunk nets,
-  a change of the tree stage (`runs/r2-release.rst`).
-- Cell count. Synthesis gives 78,012 cells and the block has 92,252 after
-  global route (r1), against the specification's estimate of about 50,000
+- Hold at FF: -4.2 ps at 4 endpoints in both modes (`slack`).
+- Clock slew at TT: 47 clock pins over 60 ps, worst 89.2 ps, on leaves
+  whose loads macros set apart (`clocks`).
+- ECO stage (`eco-checks`): it repairs both misses above (11 leaf copies,
+  3 drivers sized, hold buffers; 53 instances), but its route left 802
+  violations after pass 0 and stopped twice on DRT-1231 in pass 2; the
+  third try was stopped for session time and the stage fell back to the
+  routed database. The cause of the first pass's violations is not traced.
+- Trunk share 89.83% against 95%, and core skew at SS 84.6 ps against 80
+  (`backend-checks`). Six attempts stand (x1 85.84% measured;
+  estimates y1 92.27%, y2 90.63%, y4 92.46%; r1 90.99%; trial t7, short
+  trunk levels removed at the tree stage, 36 of 887 pins, too few). What
+  limits it: about 0.5 um of wire below M6 at each of about 1,100 trunk
+  pins (477 of the 916 load pins in the 29 gated groups' trees), which caps
+  the share near 92.7% for this tree, and one net (`delaynet_4_clk`, 137.7
+  um below M6 in r1) that global route takes below its layer range for a
+  reason not traced. 95% needs fewer and longer trunk nets, a change of the
+  tree stage.
+- Cell count: synthesis gives 78,012 cells and the block has 92,266 after
+  global route (r2), against the specification's estimate of about 50,000
   placed cells. `TAGS` stays at 128 because 64 tags cannot sustain the
   throughput goal at a latency of 100 cycles (`runs/i1-place.rst`).
-- Date-based rules: closed by 462e71d, after r2 started: every rule
-  without a signature names its source files by content stamps. r2's own
-  make still runs the date-based rules.
+- Release 1.0's run r1 is SIGNOFF FAIL; r2, built in r1's folder, is
+  SIGNOFF OPEN. Neither is SIGNOFF PASS, so the block is not signed off.
