@@ -54,6 +54,8 @@ ECO_HOLD_MARGIN_PS := 5
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
 # tries of the ECO route, each after DRT-1231 named pins without access point
 ECO_ROUTE_TRIES := 3
+# routing rounds of one try, each after taking up the nets of the violations left
+ECO_ROUTE_ROUNDS := 3
 
 # fill and GDS; the kit has no layout of its SRAM and register file macros
 FINISH_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -71,24 +71,81 @@ foreach net [$block getNets] {
 }
 puts "nets that keep their wires, checked at the default rule: [expr {[llength $held_rules] / 2}]"
 set drc $build/reports/eco_drc.rpt
+proc count_violations {drc} {
+  if {![file exists $drc]} {
+    return 0
+  }
+  set in [open $drc]
+  set count [llength [regexp -all -inline -line {^violation type} [read $in]]]
+  close $in
+  return $count
+}
+
+# Violations that the router leaves lie where a routed net meets one that
+# keeps its wires and has no guide, which the router does not take up: on run
+# r3 one short on M2 between _003553_, routed by the stage, and _047065_,
+# untouched, stood through the last eight passes. Each further round takes up
+# the wires of every net that the router's report names, gives an unguided one
+# a guide over its pins, clears the guides of all other nets so that their
+# wires stay, and routes again, up to ECO_ROUTE_ROUNDS rounds in all.
+set rerouted {}
 file delete $drc
 if {$guided} {
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $drc -verbose 1
 }
-set violations 0
-if {[file exists $drc]} {
+set violations [count_violations $drc]
+set rounds 1
+while {$violations && $rounds < $::env(ECO_ROUTE_ROUNDS)} {
   set in [open $drc]
-  set violations [llength [regexp -all -inline -line {^violation type} [read $in]]]
+  set named {}
+  foreach name [regexp -all -inline {net:\S+} [read $in]] {
+    set name [string range $name 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "the router's report names the net $name, which the database does not hold"
+    }
+    if {![$net isSpecial]} {
+      dict set named $net 1
+    }
+  }
   close $in
+  if {![dict size $named]} {
+    break
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $named $net] && [llength [$net getGuides]]} {
+      $net clearGuides
+    }
+  }
+  foreach net [dict keys $named] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength [$net getGuides]]} {
+      guide_over_pins $net
+    }
+    dict set rerouted $net 1
+  }
+  incr rounds
+  puts "ECO route round $rounds: $violations violations left; the wires of [dict size $named] nets taken up: [lmap net [dict keys $named] {$net getName}]"
+  file delete $drc
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $drc -verbose 1
+  set violations [count_violations $drc]
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
 set out [open $summary a]
+puts $out "routing rounds: $rounds; nets whose wires were taken up again after the first: [dict size $rerouted]"
 puts $out "nets routed: $guided, $taken of them for pins without access point; router's violations after the change: $violations, $antennas antenna violations"
 close $out
 if {$antennas} {
   error "$antennas antenna violations, and the kit has no diode to repair them"
 }
 foreach {net rule} $held_rules {
-  $net setNonDefaultRule $rule
+  if {![dict exists $rerouted $net]} {
+    $net setNonDefaultRule $rule
+  }
 }
 write_stage 10_eco
