@@ -25,7 +25,7 @@ $(B)/8_cts.odb: $(B)/sig/cts
 	$(call run,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
 
 # global route and its repair
-$(B)/sig/groute: $(B)/8_cts.odb $(BACKEND) $(SCRIPTS)/route.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
+$(B)/sig/groute: $(B)/8_cts.odb $(BACKEND) $(SCRIPTS)/route.tcl $(SCRIPTS)/trunk_guides.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
 	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS REPAIR_% GRT_%)
 
 $(B)/9_groute.odb: $(B)/sig/groute
@@ -42,7 +42,7 @@ $(B)/9_route.odb: $(B)/sig/route
 $(B)/9_route.spef: $(B)/9_route.odb $(call stamp,$(COMMON) $(SCRIPTS)/eco_extract.tcl)
 	$(call run,eco_extract,$(OPENROAD) $(SCRIPTS)/eco_extract.tcl)
 
-$(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl $(SDC_FUNC) FORCE
+$(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SCRIPTS)/trunk_guides.tcl $(SCRIPTS)/clock_slew.tcl $(SDC_FUNC) FORCE
 	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_% ECO_%)
 
 $(B)/10_eco_place.odb: $(B)/sig/eco

@@ -20,6 +20,7 @@ if {![info exists ::env(ECO_CHILD)]} {
 }
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] trunk_guides.tcl]
 
 set corners $::env(STA_CORNERS)
 read_backend_stage 9_route $corners
@@ -468,6 +469,8 @@ foreach name [dict keys $reroute] {
   }
 }
 global_route -end_incremental
+lassign [lift_trunk_guides] nets runs length
+note [format "trunk guides lifted to the trunk layers: %d runs on %d nets, %.1f um" $runs $nets $length]
 
 # The router routes every net that has a guide, and the database keeps the
 # guides of the first global route. With them, its first pass on run x1
