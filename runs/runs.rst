@@ -48,10 +48,20 @@ t6     9a14c4a  logic trial  n/a        n/a       n/a          n/a       n/a    
 r2     468c9a3  eco route    n/a        n/a       n/a          n/a       n/a       n/a          802 violations after pass 0; DRT-1231 twice in pass 2; try 3 stopped; fell back
 r2     468c9a3  signoff      +0.016     0.000     -0.004       0         0         13,411       SIGNOFF OPEN: 26 passed; open slack (FF hold, 4 endpoints), clocks (TT slew 89.2 ps)
 t7     468c9a3  cts trial    n/a        n/a       n/a          n/a       n/a       n/a          short trunk levels removed at the tree stage: 18 buffers, 887 to 851 trunk pins; stopped
+t8     468c9a3  eco trial    n/a        n/a       n/a          n/a       n/a       n/a          r2's ECO route to pass 1 with its report: 801, 250; 225 M1/M2 spacing on untouched trunk nets
+t12    5c56eaf  eco trial    n/a        n/a       n/a          n/a       n/a       n/a          their tree rule cleared for the route: 566 after pass 0, no M1 spacing; stopped in pass 1
+r3     5c56eaf  eco route    n/a        n/a       n/a          n/a       1         n/a          566 to 1 violation (one M2 short) in 3,583 s, 33.6 GB; no DRT-1231; FF hold +2.1 ps
+r3     5c56eaf  signoff      +0.015     0.000     +0.002       0         1         13,418       SIGNOFF FAIL: routing, lvs (the short); slack and clocks met (rows stale); 24 passed
+r3     5c56eaf  own checks   +0.015     0.000     +0.002       0         1         13,418       trunk 88.87% (miss); SS skew 75.8 ps (pass); eco-checks fail on the short; sim checks pass
+t9     5c56eaf  groute trial n/a        n/a       n/a          n/a       n/a       n/a          delaynet_4_clk 230 um below M6 on r2's first global route; t11, t13 likewise
+t10    5c56eaf  cts trial    n/a        n/a       n/a          not run   not run   n/a          clusters of 40, 48, 64: 947 to 837 trunk pins, 117 to 251 TT clock pins over 60 ps; rejected
+r4     e24e6f8  cts          +0.005     0.000     +0.015       not run   not run   n/a          trunk rule (double spacing on M6, M7 only) on 210 nets; other figures r2's
+r4     e24e6f8  groute       +0.019     0.000     +0.015       0         not run   n/a          trunk estimate 94.14%; nothing below M6 to lift; 368 hold buffers, 551 cells added
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 (runs ft1, s1, p1, p1g and x1 to global route), ``x1-signoff.rst`` (x1's
 detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 ``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4), ``r1-release.rst``
-(the release run r1), ``r2-release.rst`` (run r2 and trials t5 to t7).
+(the release run r1), ``r2-release.rst`` (run r2 and trials t5 to t7), ``r3-eco.rst`` (run r3,
+runs r4 to global route, trials t8 to t13).

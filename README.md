@@ -15,30 +15,38 @@ run records in `runs/`.
 
 ## Status
 
-![routed layout of run r2 (M3, M4, M6, M7)](doc/route.png)
+![routed layout of run r3 (M3, M4, M6, M7)](doc/route.png)
 
-Not signed off. Run r2 (`runs/r2-release.rst`) is `make signoff` at commit
-468c9a3 in r1's build folder, which reused the stages whose inputs were
-unchanged. It routed clean (no violation after the seventh pass), ran the
-ECO stage, the finish, the views and the own checks, and `signoff run
-signoff/rwe.toml --record` in full, both modes at SS, TT and FF:
+Not signed off. Run r3 (`runs/r3-eco.rst`) is `make signoff` at commit
+5c56eaf, from a working tree without local changes, in the build folder of
+runs r1 and r2. The stages up to the ECO stage's placement were reused by
+their content signatures. The ECO route, the finish, the views, the own
+checks and `signoff run signoff/rwe.toml --record` ran again, in full, both
+modes at SS, TT and FF:
 
-    SIGNOFF OPEN rwe (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rwe (not signed off): 24 passed; failed: routing, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Against r1 (SIGNOFF FAIL), `structure`, `equiv`, `rtl`, `electrical` and
-`ir` pass, and the simulation checks run and pass on the final netlist.
-What is left, each in `signoff/pending`:
+The ECO stage's route now ends (no DRT-1231). Its change closed:
 
-- `slack`: hold at FF -4.2 ps (4 of 30,066 endpoints, both modes);
-- `clocks`: 47 clock pins over the 60 ps clock slew at TT, worst 89.2 ps;
-- own check `eco-checks`: the ECO stage repairs both misses above, but its
-  route stopped twice on DRT-1231 after 802 violations in its first pass,
-  and the third try was stopped for session time; the stage fell back to
-  the routed database;
-- own check `backend-checks`: trunk share 89.83% against 95%, and core skew
-  at SS 84.6 ps against 80.
+- hold at FF: +2.1 ps, against -4.2 ps in r2;
+- the clock slew at TT;
+- the core skew at SS: 75.8 ps, against 84.6.
 
-The picture shows r2's routed layout (M3, M4, M6 and M7; the kit has no
+`slack` and `clocks` failed only on r2's pending rows, under which nothing
+fails any more; those rows are removed. What is left, each in
+`signoff/pending`:
+
+- `routing` and `lvs`: one short on M2 that the ECO route left, between a
+  net it routed and an untouched one. Commit 7d8f687 adds routing rounds
+  that take both nets up; they have not run yet.
+- own check `eco-checks`: the same short.
+- own check `backend-checks`: trunk share 88.87% against 95%.
+
+Run r4 builds the tree stage's trunk rule and the lift of trunk guides below
+M6 (cf7e19a, e24e6f8). Its global route estimates 94.14%, and its detailed
+route runs.
+
+The picture shows r3's routed layout (M3, M4, M6 and M7; the kit has no
 layout of the SRAM macros, which show as dark rectangles), written by
 `flow/scripts/picture.py`.
 
@@ -47,30 +55,30 @@ run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF OPEN: 26 passed; open: slack (FF hold), clocks (TT clock slew) (r1: SIGNOFF FAIL) | r2, 468c9a3 |
-| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +15.6 ps; hold SS +12.7, TT +6.6, FF -4.2 ps (4 endpoints); TT setup +137.8 ps, FF setup +202.8 ps (x1: SS setup -16.1, hold -6.8 / -3.2 / -5.2 ps) | r2, 468c9a3 |
-| Timing, `shift` | setup and hold >= 0 at 10 ns | hold as in `func` (FF -4.2 ps); every other item passes | r2, 468c9a3 |
-| Slew | Liberty's 320 ps | 0 pins over at every corner (`electrical` passes; r1: 306 behind `test_mode`'s inverter) | r2, 468c9a3 |
-| Timing after global route, `func` | estimate | SS setup +23.3 ps; hold SS +33.4, TT +21.6, FF +14.8 ps (r2: +12.4 ps; +32.6, +21.6, +15.0 ps) | r1, 544e749 (equal to y4, e796052); r2, a066307 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF FAIL: 24 passed; failed routing and lvs (one short left by the ECO route), slack and clocks (stale pending rows only) (r2: SIGNOFF OPEN) | r3, 5c56eaf |
+| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +14.8 ps; hold SS +12.7, TT +11.3, FF +2.1 ps; TT setup +132.1 ps, FF setup +197.3 ps; `slack` met (r2: FF hold -4.2 ps) | r3, 5c56eaf |
+| Timing, `shift` | setup and hold >= 0 at 10 ns | every item of `slack` passes but the stale pending row (r2: FF hold -4.2 ps) | r3, 5c56eaf |
+| Slew | Liberty's 320 ps | 0 pins over at every corner (`electrical` passes; r1: 306 behind `test_mode`'s inverter) | r3, 5c56eaf |
+| Timing after global route, `func` | estimate | SS setup +19.3 ps; hold SS +34.0, TT +22.4, FF +14.7 ps (r2: +12.4 ps; +32.6, +21.6, +15.0 ps; r1: +23.3 ps) | r4, e24e6f8; r2, a066307; r1, 544e749 |
 | Global route | no overflow, reserved tracks blocked | no overflow, 28.70% of resources | r1, 544e749 |
 | Detailed route | no violation | 0 violations after the seventh pass, 0 antenna violations, 10,609 s on 14 threads; signoff drc and lvs pass | r1, 544e749 |
-| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route: 802 violations after pass 0, DRT-1231 twice in pass 2, third try stopped; fell back (`eco-checks` fails) | r2, 468c9a3 |
+| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route 3,583 s: 566 violations after pass 0, then 24, 7, 3, 3, 1; one M2 short left (`eco-checks` fails) (r2: DRT-1231, fell back) | r3, 5c56eaf |
 | Power | (recorded) | 208.53 mW at TT on the bench's workload run at 1.0 GHz (x1: 216.65 mW) | r1, 544e749 |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 (signoff bench, 16 of 16 items) | r1, 544e749 |
 | Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | r1, 544e749 |
-| Loop latency | <= 7 cycles | 6 cycles | r2, 468c9a3 |
-| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the final netlist (`sim-checks`) | r2, 468c9a3 |
-| Scan chains | 16, within 10% | 16 chains, 14,162 flops, 1,046 shift cycles with length and polarity in the final netlist (`sim-checks`) | r2, 468c9a3 |
-| Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low (`sim-checks`) | r2, 468c9a3 |
+| Loop latency | <= 7 cycles | 6 cycles | r3, 5c56eaf |
+| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the final netlist (`sim-checks`) | r3, 5c56eaf |
+| Scan chains | 16, within 10% | 16 chains, 14,162 flops, 1,046 shift cycles with length and polarity in the final netlist (`sim-checks`) | r3, 5c56eaf |
+| Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low (`sim-checks`) | r3, 5c56eaf |
 | Cells at synthesis | about 45,000 | 78,012 (open: see runs/i1-place.rst) | r1, 544e749 |
 | Cells | about 50,000 placed | 80,057 placed, 91,667 after the tree, 92,252 after global route (taps aside) | r1, 544e749 |
 | `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
-| SLVT share | <= 28% | 1.72% on the final database (1,591 of 92,266 cells) | r2, 468c9a3 (own check) |
+| SLVT share | <= 28% | 1.72% on the final database (1,591 of 92,316 cells) | r3, 5c56eaf (own check) |
 | Starting utilization, outline | 48%, 2:1, at most 44,430 um2 | 48.08%, die 297.984 x 149.040 um (44,411 um2), core 296.904 x 147.960 um | r1, 544e749 |
-| Core skew | <= 80 ps | SS 84.6 ps over 13,979 registers (miss), TT 69.5, FF 61.8 ps | r2, 468c9a3 (own check) |
-| Static IR drop | <= 2% per rail | VDD 1.01% (7.09 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r2, 468c9a3 |
-| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 89.83% of 8,006.0 um in 210 trunk nets (miss; r1 90.99%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r2, 468c9a3 (own check) |
-| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim, size, crossings, structure, equiv and rtl pass | r2, 468c9a3 |
+| Core skew | <= 80 ps | SS 75.8 ps over 13,979 registers, TT 62.6, FF 55.4 ps (r2: SS 84.6 ps, a miss) | r3, 5c56eaf (own check) |
+| Static IR drop | <= 2% per rail | VDD 1.01% (7.09 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r3, 5c56eaf |
+| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 88.87% of 8,236.5 um in 210 trunk nets (miss; r2 89.83%; r4's global route estimates 94.14%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r3, 5c56eaf (own check); r4, e24e6f8 (estimate) |
+| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim, size, crossings, structure, equiv and rtl pass | r3, 5c56eaf |
 | Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r1, 544e749 |
 
 ## RTL freeze
@@ -127,7 +135,7 @@ project's own checks:
 |---|---|---|
 | floorplan, scan and constraints | `checks` | outline, utilization, macros, chains, both modes' constraints |
 | rule figures, SLVT, skew | `backend-checks` | trunk wire on M6 and M7, padded cells, reserved tracks, SLVT share, core skew |
-| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route: 802 violations after pass 0, DRT-1231 twice in pass 2, third try stopped; fell back (`eco-checks` fails) | r2, 468c9a3 |
+| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route 3,583 s: 566 violations after pass 0, then 24, 7, 3, 3, 1; one M2 short left (`eco-checks` fails) (r2: DRT-1231, fell back) | r3, 5c56eaf |
 | LEF abstract | `views-checks` | no shape on a reserved track, every port once, pin sides and order, supply pins on M9 (each Liberty view is compared with the block's own port timing as `make views` builds it) |
 | scan shift | `scan-sim` | every chain shifts a pattern with its length and polarity |
 | four-state reset | `reset-sim` | no control output unknown after reset (Icarus) |
@@ -194,8 +202,8 @@ Open in 1.0, each in `signoff/pending`: the FF hold endpoint (-0.6 ps), the
 leaf whose far loads break the clock slew at TT and the core skew at SS
 (86.6 ps), and the trunk share (90.99%).
 Fixes for all but the trunk share are committed after the release commit
-(9ef3b1b, bdd5c23, 9a14c4a, a066307); run r2 builds them and has not yet
-reached its sign-off.
+(9ef3b1b, bdd5c23, 9a14c4a, a066307); runs r2 and r3 build them
+(`runs/r2-release.rst`, `runs/r3-eco.rst`).
 
 ## Closed and open
 
@@ -208,30 +216,34 @@ one saved database a stage, routed clean (x1, r1); setup at every corner
 and the static IR drop (r1); the own checks and their faulty inputs; the
 views and integration notes (`doc/integration.rst`).
 
-Open (each in `signoff/pending`, figures of run r2 at 468c9a3,
-`runs/r2-release.rst`; r1's port-net fault and slew miss are closed there):
+Open (each in `signoff/pending`, figures of run r3 at 5c56eaf,
+`runs/r3-eco.rst`). r2's hold miss at FF, its clock slew miss at TT and its
+core skew at SS are closed there by the ECO stage, whose route now ends.
 
-- Hold at FF: -4.2 ps at 4 endpoints in both modes (`slack`).
-- Clock slew at TT: 47 clock pins over 60 ps, worst 89.2 ps, on leaves
-  whose loads macros set apart (`clocks`).
-- ECO stage (`eco-checks`): it repairs both misses above (11 leaf copies,
-  3 drivers sized, hold buffers; 53 instances), but its route left 802
-  violations after pass 0 and stopped twice on DRT-1231 in pass 2; the
-  third try was stopped for session time and the stage fell back to the
-  routed database. The cause of the first pass's violations is not traced.
-- Trunk share 89.83% against 95%, and core skew at SS 84.6 ps against 80
-  (`backend-checks`). Six attempts stand (x1 85.84% measured;
-  estimates y1 92.27%, y2 90.63%, y4 92.46%; r1 90.99%; trial t7, short
-  trunk levels removed at the tree stage, 36 of 887 pins, too few). What
-  limits it: about 0.5 um of wire below M6 at each of about 1,100 trunk
-  pins (477 of the 916 load pins in the 29 gated groups' trees), which caps
-  the share near 92.7% for this tree, and one net (`delaynet_4_clk`, 137.7
-  um below M6 in r1) that global route takes below its layer range for a
-  reason not traced. 95% needs fewer and longer trunk nets, a change of the
-  tree stage.
+- The ECO route left one short on M2, between `_003553_` (a net it routed)
+  and `_047065_` (untouched, without guides), after 566, 24, 7, 3, 3 and 1
+  violations in its passes. It fails `routing`, `lvs` and `eco-checks`.
+  7d8f687 adds routing rounds that take up the nets that the router's report
+  names; they have not run yet.
+- Trunk share 88.87% against 95% (`backend-checks`). The ECO stage rerouted
+  `delaynet_4_clk` with 193.8 um below M6. Attempts so far:
+  - measured: x1 85.84%, r1 90.99%, r2 89.83%;
+  - global route estimates: y1 92.27%, y2 90.63%, y4 92.46%;
+  - trial t7, short trunk levels removed at the tree stage: 36 of 887 pins,
+    too few;
+  - trial t10, larger clusters: up to 23% fewer trunk pins, but ten times
+    the clock pins over 60 ps at TT;
+  - run r4, the trunk rule (double spacing on M6 and M7 only, where the
+    tree builder's rule on every layer cost 0.72 um below M6 a pin against
+    0.40) and the lift of trunk guides below M6: 94.14% at global route.
+
+  What limits it is the count of trunk pins, 1,126 at about 0.4 um below
+  M6 each. The 29 clock gates each drive one root buffer, which feeds 2 to
+  16 buffers; that level is the next lever.
 - Cell count: synthesis gives 78,012 cells and the block has 92,266 after
   global route (r2), against the specification's estimate of about 50,000
   placed cells. `TAGS` stays at 128 because 64 tags cannot sustain the
   throughput goal at a latency of 100 cycles (`runs/i1-place.rst`).
-- Release 1.0's run r1 is SIGNOFF FAIL; r2, built in r1's folder, is
-  SIGNOFF OPEN. Neither is SIGNOFF PASS, so the block is not signed off.
+- Release 1.0's run r1 is SIGNOFF FAIL. r2, built in r1's folder, is
+  SIGNOFF OPEN, and r3 is SIGNOFF FAIL on one short. None is SIGNOFF PASS,
+  so the block is not signed off.
