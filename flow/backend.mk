@@ -18,7 +18,7 @@ eco: $(B)/10_eco.odb $(B)/reports/eco_after.txt
 finish: $(B)/final.odb
 
 # clock tree
-$(B)/sig/cts: $(B)/7_place.odb $(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
+$(B)/sig/cts: $(B)/7_place.odb $(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/gated_leaves.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
 	$(call sign,$(BACKEND_VARS) CTS_% REPAIR_% MACRO_HALO_UM)
 
 $(B)/8_cts.odb: $(B)/sig/cts

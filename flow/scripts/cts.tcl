@@ -60,6 +60,11 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# The builder leaves the small gated trees with leaves of about nine
+# registers; they are rebuilt in clusters (gated_leaves.tcl).
+source [file join [file dirname [info script]] gated_leaves.tcl]
+rebuild_gated_leaves
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
