@@ -97,14 +97,15 @@ proc rebuild_gated_leaves {} {
     foreach iterm [lmap sink $sinks {lindex $sink 0}] {
       $iterm disconnect
     }
+    # cells first, so that each net is empty when it goes
+    foreach inst [dict keys $cells] {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
     dict for {net loads} $below {
       if {$net ne $top} {
         odb::dbNet_destroy $net
       }
-    }
-    foreach inst [dict keys $cells] {
-      odb::dbInst_destroy $inst
-      incr removed
     }
     set index 0
     foreach group [split_sinks $sinks $count] {
