@@ -17,8 +17,15 @@ route: $(B)/9_route.odb
 eco: $(B)/10_eco.odb $(B)/reports/eco_after.txt
 finish: $(B)/final.odb
 
-# clock tree
-$(B)/sig/cts: $(B)/7_place.odb $(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/gated_leaves.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
+# clock tree, in two sessions: the tree builder (tree.tcl), then the
+# balancing and repair (cts.tcl)
+$(B)/sig/tree: $(B)/7_place.odb $(BACKEND) $(SCRIPTS)/tree.tcl $(SCRIPTS)/gated_leaves.tcl FORCE
+	$(call sign,$(BACKEND_VARS) CTS_% REPAIR_% MACRO_HALO_UM)
+
+$(B)/8_tree.odb: $(B)/sig/tree
+	$(call run,tree,$(OPENROAD) $(SCRIPTS)/tree.tcl)
+
+$(B)/sig/cts: $(B)/8_tree.odb $(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/reports.tcl $(SDC_FUNC) FORCE
 	$(call sign,$(BACKEND_VARS) CTS_% REPAIR_% MACRO_HALO_UM)
 
 $(B)/8_cts.odb: $(B)/sig/cts
