@@ -57,6 +57,15 @@ t9     5c56eaf  groute trial n/a        n/a       n/a          n/a       n/a    
 t10    5c56eaf  cts trial    n/a        n/a       n/a          not run   not run   n/a          clusters of 40, 48, 64: 947 to 837 trunk pins, 117 to 251 TT clock pins over 60 ps; rejected
 r4     e24e6f8  cts          +0.005     0.000     +0.015       not run   not run   n/a          trunk rule (double spacing on M6, M7 only) on 210 nets; other figures r2's
 r4     e24e6f8  groute       +0.019     0.000     +0.015       0         not run   n/a          trunk estimate 94.14%; nothing below M6 to lift; 368 hold buffers, 551 cells added
+r5     88afc8f  groute       +0.019     0.000     +0.015       0         not run   n/a          new machine, from synthesis: every figure r4's; trunk estimate 94.14% (1,126 pins)
+t14    88afc8f  cts trial    n/a        n/a       n/a          not run   not run   n/a          296 of 662 leaves hold 4 to 27 registers: the builder clusters no net under ~200 sinks
+t15    8a52737  cts trial    n/a        n/a       n/a          not run   not run   n/a          20 small gated trees rebuilt in clusters: 240 leaves to 78, trunk pins 1,084 to 890
+r6     8a52737  cts          n/a        n/a       n/a          not run   not run   n/a          signal 11 in the first repair_design, twice (also add7701); t16, t17 in a new session pass
+r5     88afc8f  droute       n/a        n/a       n/a          0         0         n/a          clean after pass 5 in 89.1 min, 16.6 GB; make stopped in post-processing, no database
+r6     a24c302  cts          +0.003     0.000     +0.015       not run   not run   n/a          tree in two sessions; skew 74.9 ps SS; 11,459 cells added (r5 11,617)
+r6     a24c302  groute       +0.006     0.000     +0.015       0         not run   n/a          trunk estimate 95.04% (922 pins at 0.43 um); worst setup from a macro's rdata_out[40]
+r6     a24c302  droute       n/a        n/a       n/a          0         0         n/a          clean after pass 5, 5,493 s, 17.0 GB; trunk 92.92% (0.59 um below M6 a pin)
+r6     a24c302  eco          -0.014     -0.034    +0.006       n/a       0         n/a          35 changes, clean in one round (559, 9, 5, 0); TT clock slew met; 31 slew pins; no verdict
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
@@ -64,4 +73,5 @@ Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
 detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 ``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4), ``r1-release.rst``
 (the release run r1), ``r2-release.rst`` (run r2 and trials t5 to t7), ``r3-eco.rst`` (run r3,
-runs r4 to global route, trials t8 to t13).
+runs r4 to global route, trials t8 to t13), ``r5-r6-tree.rst`` (runs r5 and r6 on a new machine,
+trials t14 to t18).

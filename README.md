@@ -42,9 +42,25 @@ fails any more; those rows are removed. What is left, each in
 - own check `eco-checks`: the same short.
 - own check `backend-checks`: trunk share 88.87% against 95%.
 
-Run r4 builds the tree stage's trunk rule and the lift of trunk guides below
-M6 (cf7e19a, e24e6f8). Its global route estimates 94.14%, and its detailed
-route runs.
+Runs r5 and r6 (`runs/r5-r6-tree.rst`) were built from synthesis on a new
+machine, whose build folders held nothing. r5, at 88afc8f, gave run r4's
+figures through global route (trunk estimate 94.14%, 1,126 trunk pins).
+r6, at a24c302, rebuilds the 20 small gated trees, which the tree builder
+had left with leaves of about nine registers, in clusters of up to 32, and
+runs the tree stage in two sessions:
+
+- trunk pins 1,126 to 922; global route estimate 95.04%;
+- detailed route clean in 5,493 s at 17.0 GB (0 violations after pass 5);
+- measured on the routed database, the trunk share is 92.92%: each pin
+  now carries 0.59 um below M6, against the 0.43 um that the estimate
+  assumes;
+- r6's ECO stage changed 35 instances and routed them clean in one round.
+  It met the clock slew at TT (worst 57.6 ps) and held hold at +6.9 / +7.9 /
+  +5.8 ps at SS / TT / FF, but it took SS setup from +11.9 to -14.2 ps and
+  the slew misses from 9 to 31 pins (worst 324.7 ps against 320), on the
+  net of one buffer of fanout 78; the cause is not yet traced;
+- r6's sign-off command was still running at this session's landing time,
+  so r6 has no verdict.
 
 The picture shows r3's routed layout (M3, M4, M6 and M7; the kit has no
 layout of the SRAM macros, which show as dark rectangles), written by
@@ -59,9 +75,9 @@ run and commit that made it.
 | Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +14.8 ps; hold SS +12.7, TT +11.3, FF +2.1 ps; TT setup +132.1 ps, FF setup +197.3 ps; `slack` met (r2: FF hold -4.2 ps) | r3, 5c56eaf |
 | Timing, `shift` | setup and hold >= 0 at 10 ns | every item of `slack` passes but the stale pending row (r2: FF hold -4.2 ps) | r3, 5c56eaf |
 | Slew | Liberty's 320 ps | 0 pins over at every corner (`electrical` passes; r1: 306 behind `test_mode`'s inverter) | r3, 5c56eaf |
-| Timing after global route, `func` | estimate | SS setup +19.3 ps; hold SS +34.0, TT +22.4, FF +14.7 ps (r2: +12.4 ps; +32.6, +21.6, +15.0 ps; r1: +23.3 ps) | r4, e24e6f8; r2, a066307; r1, 544e749 |
+| Timing after global route, `func` | estimate | r6: SS setup +5.9 ps; hold SS +28.3, TT +22.0, FF +14.9 ps. r4 and r5: +19.3 ps; +34.0, +22.4, +14.7 ps (r2: +12.4 ps; r1: +23.3 ps) | r6, a24c302; r4, e24e6f8; r5, 88afc8f |
 | Global route | no overflow, reserved tracks blocked | no overflow, 28.70% of resources | r1, 544e749 |
-| Detailed route | no violation | 0 violations after the seventh pass, 0 antenna violations, 10,609 s on 14 threads; signoff drc and lvs pass | r1, 544e749 |
+| Detailed route | no violation | 0 violations after the fifth pass, 0 antenna violations, 5,493 s on 14 threads at 17.0 GB (r6); r1: 0 after the seventh pass, 10,609 s at 35.7 GB, signoff drc and lvs pass | r6, a24c302; r1, 544e749 |
 | ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route 3,583 s: 566 violations after pass 0, then 24, 7, 3, 3, 1; one M2 short left (`eco-checks` fails) (r2: DRT-1231, fell back) | r3, 5c56eaf |
 | Power | (recorded) | 208.53 mW at TT on the bench's workload run at 1.0 GHz (x1: 216.65 mW) | r1, 544e749 |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 (signoff bench, 16 of 16 items) | r1, 544e749 |
@@ -77,7 +93,7 @@ run and commit that made it.
 | Starting utilization, outline | 48%, 2:1, at most 44,430 um2 | 48.08%, die 297.984 x 149.040 um (44,411 um2), core 296.904 x 147.960 um | r1, 544e749 |
 | Core skew | <= 80 ps | SS 75.8 ps over 13,979 registers, TT 62.6, FF 55.4 ps (r2: SS 84.6 ps, a miss) | r3, 5c56eaf (own check) |
 | Static IR drop | <= 2% per rail | VDD 1.01% (7.09 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r3, 5c56eaf |
-| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 88.87% of 8,236.5 um in 210 trunk nets (miss; r2 89.83%; r4's global route estimates 94.14%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r3, 5c56eaf (own check); r4, e24e6f8 (estimate) |
+| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 88.87% of 8,236.5 um in 210 trunk nets after the ECO (miss; r2 89.83%); r6's routed database, before its ECO: 92.92% of 7,716.4 um in 189 nets (miss; its global route estimated 95.04%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r3, 5c56eaf (own check); r6, a24c302 (own script on `9_route.odb`, outside make, trial t18) |
 | Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim, size, crossings, structure, equiv and rtl pass | r3, 5c56eaf |
 | Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r1, 544e749 |
 
@@ -135,7 +151,7 @@ project's own checks:
 |---|---|---|
 | floorplan, scan and constraints | `checks` | outline, utilization, macros, chains, both modes' constraints |
 | rule figures, SLVT, skew | `backend-checks` | trunk wire on M6 and M7, padded cells, reserved tracks, SLVT share, core skew |
-| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route 3,583 s: 566 violations after pass 0, then 24, 7, 3, 3, 1; one M2 short left (`eco-checks` fails) (r2: DRT-1231, fell back) | r3, 5c56eaf |
+| ECO stage | `eco-checks` | its nets routed without fall-back, no router or antenna violation left, timing and clock slew read at every corner |
 | LEF abstract | `views-checks` | no shape on a reserved track, every port once, pin sides and order, supply pins on M9 (each Liberty view is compared with the block's own port timing as `make views` builds it) |
 | scan shift | `scan-sim` | every chain shifts a pattern with its length and polarity |
 | four-state reset | `reset-sim` | no control output unknown after reset (Icarus) |
@@ -149,7 +165,7 @@ run on four faulty report sets inside `backend-checks-bad`). A miss of either ki
 `runs/signoff.csv`, which run r1 wrote. In run r1 the stages through
 global route took 74 minutes on 8 threads (placement 13, tree 42, global
 route 18), detailed routing 2 hours 57 minutes on 14 threads at up to
-35.7 GB, the ECO's repair 8 minutes, and the sign-off command 105 minutes
+35.7 GB (on the machine of runs r5 and r6, 88 to 92 minutes at 17 GB), the ECO's repair 8 minutes, and the sign-off command 105 minutes
 with 8 jobs, most of them in its SDC audits. The ECO's route reroutes over
 the whole die, about 40 minutes a pass. Detailed routing needs the
 machine's memory to itself.
@@ -235,11 +251,16 @@ core skew at SS are closed there by the ECO stage, whose route now ends.
     the clock pins over 60 ps at TT;
   - run r4, the trunk rule (double spacing on M6 and M7 only, where the
     tree builder's rule on every layer cost 0.72 um below M6 a pin against
-    0.40) and the lift of trunk guides below M6: 94.14% at global route.
+    0.40) and the lift of trunk guides below M6: 94.14% at global route;
+  - run r6, the small gated trees rebuilt in clusters: 1,126 to 922 trunk
+    pins, 95.04% at global route, 92.92% on the routed database.
 
-  What limits it is the count of trunk pins, 1,126 at about 0.4 um below
-  M6 each. The 29 clock gates each drive one root buffer, which feeds 2 to
-  16 buffers; that level is the next lever.
+  What limits it now is the wire below M6 at each pin: 0.59 um on r6,
+  where every trunk net carries the trunk rule, against 0.40 um for r2's
+  trunk nets without a rule. At 0.40 um a pin r6 would reach about 95.1%.
+  The next attempt builds the trunk without a rule; the estimate's pin drop
+  (`CTS_TRUNK_PIN_DROP_UM`, 0.43) is to be set from the measured figure with
+  that change.
 - Cell count: synthesis gives 78,012 cells and the block has 92,266 after
   global route (r2), against the specification's estimate of about 50,000
   placed cells. `TAGS` stays at 128 because 64 tags cannot sustain the
