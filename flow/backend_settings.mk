@@ -9,8 +9,9 @@ CTS_CLUSTER_DIAMETER_UM := 70
 CTS_WIRE_LAYER := M5
 CTS_TRUNK_LAYERS := M6-M7
 CTS_TRUNK_SHARE_MIN := 0.95
-# wire below M6 at each trunk pin after detailed routing, run x1
-CTS_TRUNK_PIN_DROP_UM := 0.43
+# wire below M6 at each trunk pin after detailed routing: run r2's trunk nets
+# at the default rule (run r6 measured 0.59 with the trunk rule, now removed)
+CTS_TRUNK_PIN_DROP_UM := 0.40
 CTS_SKEW_MAX_PS := 80
 CTS_MACRO_LEAD_PS := 40
 CTS_MACRO_GUARD_PS := 5
@@ -39,6 +40,9 @@ GRT_CONGESTION_ITERATIONS := 100
 # not ended after 30 minutes; the margin is 15 again, and the ECO stage
 # repairs what extraction shows, at every corner.
 GRT_HOLD_MARGIN_PS := 15
+# slew margin of the global-route repair, in percent of the limit: 1 - 1/1.41
+# from run r6's extraction against its guides, with room
+GRT_SLEW_MARGIN := 35
 
 # detailed route
 # It runs alone and takes most of the flow's time, so it gets 14 threads.
@@ -52,6 +56,8 @@ DRT_THREADS := 14
 ECO_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 5
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
+# loads of a wire-held net over this share of their slew limit go to a buffer
+ECO_SLEW_TARGET_PCT := 90
 # tries of the ECO route, each after DRT-1231 named pins without access point
 ECO_ROUTE_TRIES := 3
 # routing rounds of one try, each after taking up the nets of the violations left

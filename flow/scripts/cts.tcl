@@ -644,39 +644,13 @@ report_corners $summary "legalized"
 set out [open $summary a]
 puts $out "cells added [expr {[llength [$block getInsts]] - $cells_before}]"
 close $out
-# trunk rule
-# The tree builder's own rule doubles the spacing on every layer. On run r2
-# its 84 trunk nets took 0.72 um of wire below M6 for each pin, and the 125
-# trunk nets at the default rule 0.40 um (delaynet_4_clk aside), because the
-# double spacing on M1 to M5 pushes each pin's via stack aside. Every trunk
-# net, every clock net whose loads are all tree cells, gets a rule with double
-# spacing on the trunk layers only and the default spacing below them.
-set tech [[ord::get_db] getTech]
-set spacing {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $::env(ROUTE_MAX_LAYER)] getRoutingLevel]} {
-    continue
-  }
-  set factor [expr {[$layer getName] in [split $::env(CTS_TRUNK_LAYERS) -] ? 2 : 1}]
-  lappend spacing [$layer getName] [expr {$factor * [$layer getSpacing] / double($dbu)}]
-}
-create_ndr -name trunk -spacing $spacing
-set trunk_nets 0
-foreach port {clk axil_clk} {
-  dict for {net loads} [clock_nets $port] {
-    set trunk 1
-    foreach iterm $loads {
-      if {![clock_tree_cell [$iterm getInst]]} {
-        set trunk 0
-      }
-    }
-    if {$trunk} {
-      assign_ndr -ndr trunk -net [$net getName]
-      incr trunk_nets
-    }
-  }
-}
-puts "trunk rule (spacing $spacing) on $trunk_nets nets"
+# trunk wires
+# The trunk nets get no rule of their own. On run r2 the tree builder's rule,
+# double spacing on every layer, took 0.72 um of wire below M6 for each trunk
+# pin, against 0.40 um for the trunk nets at the default rule. Run r6, with
+# double spacing on M6 and M7 only (cf7e19a), measured 0.59 um a pin on its
+# routed database (trial t18, runs/r5-r6-tree.rst): the wider spacing on the
+# trunk layers still moves each pin's via stack, most of it on M4.
 
 write_latencies $build/reports/cts_latencies.txt {clk axil_clk} $corners
 set report_stage cts

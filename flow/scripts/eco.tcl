@@ -77,6 +77,25 @@ proc slew_misses {} {
   return [dict keys $pins]
 }
 
+# the same, with each pin's limit: name limit name limit ...
+proc slew_misses_limits {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit]} {
+      if {![dict exists $pins $name] || $limit < [dict get $pins $name]} {
+        dict set pins $name $limit
+      }
+    }
+  }
+  if {![dict size $pins] && [regexp {VIOLATED} $text]} {
+    error "the slew report could not be read:\n$text"
+  }
+  return $pins
+}
+
 proc report_state {label} {
   report_corners $::summary $label
   note "$label: pins over their slew limit at some corner: [llength [slew_misses]]"
@@ -331,18 +350,42 @@ foreach net_name [dict keys $clock_nets] {
   }
 }
 
-# A driver that cannot be sized up, a flop for one, gets a buffer amid its
-# loads.
+# slew misses on data nets
+# A net whose far loads miss while its driver's own slew is low is held up by
+# its wire, not by its driver: on run r6 the ECO sized place10139 (BUFx10 to
+# BUFx12, 78 loads over 23 by 21 um; 69 ps at its output, 320.0 ps at its far
+# load at FF), its net was routed again, and the far loads rose to 324.7 ps
+# at SS while the path through it lost 26 ps (runs/r7-eco.rst). Such a net's
+# loads over the ECO's slew target, ECO_SLEW_TARGET_PCT of the limit, move to
+# a buffer placed amid them. A net held up by its driver gets a stronger
+# driver; a driver that cannot be sized up, a flop for one, gets a buffer amid
+# all its loads. Each driver's figures and what was done are in the summary.
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc centroid {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+}
+
 set buffered {}
 for {set round 0} {$round < 4} {incr round} {
   set drivers {}
-  foreach name [slew_misses] {
+  foreach {name limit} [slew_misses_limits] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name $driver] 1
+      dict set drivers [get_full_name $driver] $limit
     }
   }
   set sized 0
@@ -350,33 +393,50 @@ for {set round 0} {$round < 4} {incr round} {
   foreach name [dict keys $drivers] {
     set driver [get_pins $name]
     set cell [get_cells -of_objects $driver]
-    set master [stronger [get_property $cell ref_name]]
-    if {$master ne ""} {
-      replace_cell $cell [lindex [get_lib_cells $master] 0]
-      incr sized
-      continue
-    }
-    if {[dict exists $buffered $name]} {
-      continue
-    }
     set net [get_nets -of_objects $driver]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {![llength $loads]} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
+    set target [expr {[dict get $drivers $name] * $::env(ECO_SLEW_TARGET_PCT) / 100.0}]
+    set driver_slew [pin_slew $driver]
+    set worst 0.0
+    set far {}
     foreach load $loads {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
-      incr sum_x $x
-      incr sum_y $y
+      set slew [pin_slew $load]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $target} {
+        lappend far $load
+      }
     }
-    set dbu [$block getDefUnits]
+    set text [format "slew round %d: driver %s (%s, %d loads) %.1f ps, worst load %.1f ps, %d loads over %.1f ps:" \
+      $round $name [get_property $cell ref_name] [llength $loads] $driver_slew $worst [llength $far] $target]
+    if {[dict exists $buffered $name]} {
+      note "$text buffered in an earlier round, not changed"
+      continue
+    }
+    if {[llength $loads] >= 4 && [llength $far] < [llength $loads] && $worst > 2 * $driver_slew} {
+      set buffer eco_slew_${round}_[dict size $buffered]
+      insert_buffer -net [get_full_name $net] -load_pins $far -buffer_cell $::env(ECO_SLEW_BUFFER) \
+        -location [centroid $far] -buffer_name $buffer
+      dict set buffered $name 1
+      incr inserted
+      note "$text wire held, its [llength $far] far loads moved to $buffer"
+      continue
+    }
+    set master [stronger [get_property $cell ref_name]]
+    if {$master ne ""} {
+      replace_cell $cell [lindex [get_lib_cells $master] 0]
+      incr sized
+      note "$text sized to $master"
+      continue
+    }
+    set buffer eco_slew_${round}_[dict size $buffered]
     insert_buffer -net [get_full_name $net] -buffer_cell $::env(ECO_SLEW_BUFFER) \
-      -location [list [expr {$sum_x / [llength $loads] / double($dbu)}] [expr {$sum_y / [llength $loads] / double($dbu)}]] \
-      -buffer_name eco_slew_${round}_[dict size $buffered]
+      -location [centroid $loads] -buffer_name $buffer
     dict set buffered $name 1
     incr inserted
+    note "$text no stronger cell, all loads moved to $buffer"
   }
   note "slew round $round: [dict size $drivers] drivers behind misses, $sized sized up, $inserted buffered"
   if {!$sized && !$inserted} {

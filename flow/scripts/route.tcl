@@ -67,7 +67,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # repair with routed parasitics
   estimate_parasitics -global_routing
   report_corners $summary "routed"
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  # The router's wires are slower than the guides: on run r6 the far loads of
+  # two nets of 78 and 27 loads came out at 320.0 and 330.6 ps of slew at FF
+  # after extraction, against 227.3 and 250.7 ps on the guides (trial t20,
+  # runs/r7-eco.rst), 1.32 to 1.41 times as much. The repair here aims below
+  # the limit by GRT_SLEW_MARGIN percent.
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
