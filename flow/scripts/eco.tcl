@@ -353,9 +353,10 @@ foreach net_name [dict keys $clock_nets] {
 # slew misses on data nets
 # A net whose far loads miss while its driver's own slew is low is held up by
 # its wire, not by its driver: on run r6 the ECO sized place10139 (BUFx10 to
-# BUFx12, 78 loads over 23 by 21 um; 69 ps at its output, 320.0 ps at its far
-# load at FF), its net was routed again, and the far loads rose to 324.7 ps
-# at SS while the path through it lost 26 ps (runs/r7-eco.rst). Such a net's
+# BUFx12, 78 loads over 23 by 21 um; at SS 69 ps at its output and 303 ps at
+# its far loads, at FF 320.0 ps), its net was routed again, and the far loads
+# rose to 324.7 ps at SS while the path through it lost 52 ps (trial t20,
+# runs/r7-eco.rst). Such a net's
 # loads over the ECO's slew target, ECO_SLEW_TARGET_PCT of the limit, move to
 # a buffer placed amid them. A net held up by its driver gets a stronger
 # driver; a driver that cannot be sized up, a flop for one, gets a buffer amid
