@@ -1,5 +1,5 @@
 Run r6's verdict, the ECO's slew repair traced, and run r7
-=========================================================
+==========================================================
 
 The machine of runs r5 and r6 was kept, with r6's build folder.
 
@@ -115,14 +115,14 @@ The clock changes were r6's. The slew repair's summary::
 35 instances were new or resized. The route took one round (504, 9, 4, 0
 violations; 0 antenna violations). ``eco_report`` after the change:
 
-====================== ================= ====================
-Figure                 r6 (a24c302)      t21 (7a1ca60's ECO)
-====================== ================= ====================
-SS setup               -14.2 ps          +11.5 ps
-hold SS / TT / FF      +6.9 / +7.9 / +5.8 +6.9 / +7.9 / +5.8 ps
-slew pins, any corner  31                0
-clock slew at TT       57.6 ps worst     57.6 ps worst
-====================== ================= ====================
+====================== ==================== ====================
+Figure                 r6 (a24c302)         t21 (7a1ca60's ECO)
+====================== ==================== ====================
+SS setup               -14.2 ps             +11.5 ps
+hold SS / TT / FF      +6.9 / +7.9 / +5.8   +6.9 / +7.9 / +5.8
+slew pins, any corner  31                   0
+clock slew at TT       57.6 ps worst        57.6 ps worst
+====================== ==================== ====================
 
 The trial's database was not signed off: its stages before the ECO are
 a24c302's, so no commit's make builds it.
