@@ -9,7 +9,7 @@ VIEWS := $(B)/views
 FIRST_CORNER := $(firstword $(STA_CORNERS))
 PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: cts groute route eco finish cts-checks groute-checks backend-checks backend-checks-bad eco-checks
+.PHONY: cts groute route eco finish cts-checks groute-checks backend-checks backend-checks-bad eco-checks route-picture
 
 cts: $(B)/8_cts.odb
 groute: $(B)/9_groute.odb
@@ -83,6 +83,12 @@ $(foreach corner,$(STA_CORNERS),$(eval $(call corner_rules,$(corner))))
 # rule figures, SLVT share and clock skew
 $(B)/reports/%_rules.json: $(B)/%.odb $(call stamp,$(SCRIPTS)/dump_rules.py)
 	$(call run,rules_$*,env DUMP_STAGE=$* $(PYTHON_OPENROAD) $(SCRIPTS)/dump_rules.py)
+
+# picture of the routed block (macros, cells, wires on M6 and M7, the clock
+# trunk in red), from the rule checks' layout facts; doc/route.png is a copy
+route-picture: $(B)/route.png
+$(B)/route.png: $(B)/reports/final_rules.json $(call stamp,$(SCRIPTS)/route_picture.py)
+	$(call run,route_picture,klayout -zz -rd layout=$< -rd png=$@ -r $(SCRIPTS)/route_picture.py)
 
 # trunk share estimated from the global route
 groute-checks: $(B)/reports/9_groute_rules.json
