@@ -126,3 +126,70 @@ clock slew at TT       57.6 ps worst        57.6 ps worst
 
 The trial's database was not signed off: its stages before the ECO are
 a24c302's, so no commit's make builds it.
+
+Run r7: tree stage to detailed route
+------------------------------------
+
+``make cts``, ``cts-checks``, ``groute``, ``groute-checks`` and ``route`` at
+7a1ca60 (8 threads, 14 for the detailed route) in r7's folder, beside the
+sign-off of r6 and trials t20 and t21. Make reused synthesis to placement.
+
+=============== ========= ============
+Stage           Time (s)  Peak memory
+=============== ========= ============
+tree            236.7     2.1 GB
+clock tree      2,405.5   3.2 GB
+global route    1,266.4   3.9 GB
+detailed route  4,175.6   16.9 GB
+extraction      65.8      0.7 GB
+=============== ========= ============
+
+* Tree stage: every figure is r6's (SS setup +2.9 ps, hold +29.4 / +22.0 /
+  +14.7 ps, 11,459 cells added; ``cts-checks``: core skew 74.9 / 61.4 /
+  56.5 ps at SS / TT / FF, SLVT 1.25%, macro window met). Only the trunk
+  rule, applied after these figures, is gone.
+* Global route: no overflow (28.31% of resources). The repair at 35% slew
+  margin found 201 slew violations and put 348 buffers on 200 nets; SS
+  setup -20.1 ps before the repair, +17.7 ps after (r6 +5.9 ps); hold
+  +27.0 / +21.9 / +11.9 ps; 835 cells added; trunk guides below M6 lifted:
+  31 runs on 5 nets, 196.1 um. ``groute-checks``::
+
+    trunk estimate at 9_groute: 95.30% on M6 and M7 (189 nets, 7594.1 um of guides on M6 and M7, 5.7 um below, 922 pins at 0.4 um each)
+
+* Detailed route: 29,943, 5,080, 4,059, 134, 12, 0 violations after its
+  passes; 0 antenna violations; 69.6 minutes at 16.9 GB.
+* Trunk share on the routed database (trial t22, ``dump_rules.py`` and
+  ``rules.py`` on ``9_route.odb`` outside make)::
+
+    pass  clock trunk on M6 and M7: 95.20% of 7675.1 um of clock trunk wire (189 nets) on M6 and M7, at least 95% needed
+
+  Without the rule, each trunk pin took (7,675.1 x 0.048) / 922 = 0.40 um
+  below M6, as r2's trunk nets at the default rule did.
+* Extracted, before the ECO: SS setup +8.1 ps; hold +5.8 / +6.8 / +2.3 ps;
+  16 pins over their slew limit at some corner, all on the net of
+  ``place10317`` (BUFx10, 57 loads, 336.0 ps at its worst load), which the
+  global-route repair at 35% did not reach.
+
+Trial t22's measure leaves 15 um of wire below M6 before the share drops
+under 95%. r6's ECO had added 88.3 um below M6 on the trunk nets it routed
+again (92.92% to 91.96%, measured by ``backend-checks`` on r6's final
+database against trial t18):
+
+========================================================== ============ ===========
+Trunk net of r6                                            Below M6     All wire
+========================================================== ============ ===========
+``clknet_1_0__leaf_u_packer.skid_clock`` (6 to 7 pins)     +34.6 um     +34.4 um
+``clknet_5_14__leaf_clk_regs`` (8 to 11 pins)              +25.4 um     +131.1 um
+``delaynet_10_clk`` (3 pins)                               +17.2 um     +3.0 um
+``clknet_0_u_lane3.u_column_response.decide_clock``        +8.1 um      +3.1 um
+others                                                     +3.0 um      +11.1 um
+========================================================== ============ ===========
+
+The global router starts tracking changes after the ECO's clock copies and
+sizings are made, so these nets keep the first global route's guides, which
+do not reach the copies' pins, and the router routed the new connections
+below M6. Commit 447e08c gives each trunk net that the ECO routes again a
+box over its pins on M6 and M7 and a stack at each pin, in place of its old
+guides. r7's ECO (``make eco finish`` at b9da8ce, the records of d11e04e
+and b9da8ce added to 7a1ca60) and run r8 (the same at 447e08c, in a copy of
+r7's folder through extraction, which make reused) ran side by side.
