@@ -545,6 +545,80 @@ foreach net [$block getNets] {
   }
 }
 
+# Trunk nets routed again take guides on the trunk layers. The ECO of run r6
+# routed again eight trunk nets, four of them beside new copies of clock
+# leaf buffers, on the guides of the first global route, which the global
+# router does not renew for changes made before it starts tracking: the new
+# pins lay outside them, and the router took 88.3 um more wire below M6 on
+# these nets (clknet_1_0__leaf_u_packer.skid_clock 34.6 um, clknet_5_14__leaf_clk_regs
+# 25.4 um, delaynet_10_clk 17.2 um), which lowered the trunk share from
+# 92.92% to 91.96% (runs/r7-eco.rst). Each such net's guides are replaced by
+# a box over its pins on M6 and M7 and, at each pin, a stack on every layer
+# from the pin's up to M7.
+proc guide_trunk {net} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  lassign [split $::env(CTS_TRUNK_LAYERS) -] low_name high_name
+  set lowest [[$tech findLayer $low_name] getRoutingLevel]
+  set highest [[$tech findLayer $high_name] getRoutingLevel]
+  set by_level {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set by_level [$layer getRoutingLevel] $layer
+    }
+  }
+  set margin [expr {int(1.0 * [$block getDefUnits])}]
+  set box ""
+  set stacks {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set pin [$term getBBox]
+    lappend stacks [list [expr {[$pin xMin] - $margin}] [expr {[$pin yMin] - $margin}] \
+      [expr {[$pin xMax] + $margin}] [expr {[$pin yMax] + $margin}]]
+    if {$box eq ""} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] \
+        [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
+    }
+  }
+  if {$box eq ""} {
+    error "trunk net [$net getName] has no pin to guide"
+  }
+  $net clearGuides
+  lassign $box x1 y1 x2 y2
+  set area [odb::new_Rect [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  for {set level $lowest} {$level <= $highest} {incr level} {
+    set layer [dict get $by_level $level]
+    odb::dbGuide_create $net $layer [dict get $by_level [expr {min($level + 1, $highest)}]] $area 0
+  }
+  foreach stack $stacks {
+    for {set level 1} {$level < $lowest} {incr level} {
+      odb::dbGuide_create $net [dict get $by_level $level] [dict get $by_level [expr {$level + 1}]] [odb::new_Rect {*}$stack] 0
+    }
+  }
+}
+
+set trunk_guided {}
+foreach port {clk axil_clk} {
+  dict for {net loads} [clock_nets $port] {
+    if {![dict exists $reroute [$net getName]] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set trunk 1
+    foreach iterm $loads {
+      if {![clock_tree_cell [$iterm getInst]]} {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      guide_trunk $net
+      lappend trunk_guided [$net getName]
+    }
+  }
+}
+note "trunk nets to be routed again, guided on the trunk layers: [llength $trunk_guided] ([join $trunk_guided {, }])"
+
 set unguided 0
 set guided 0
 foreach net [$block getNets] {
