@@ -193,3 +193,84 @@ box over its pins on M6 and M7 and a stack at each pin, in place of its old
 guides. r7's ECO (``make eco finish`` at b9da8ce, the records of d11e04e
 and b9da8ce added to 7a1ca60) and run r8 (the same at 447e08c, in a copy of
 r7's folder through extraction, which make reused) ran side by side.
+
+Runs r7 and r8: the ECO stage
+-----------------------------
+
+Both ECO stages started from the same extraction of r7's routed database
+(SS setup +8.1 ps, hold +5.8 / +6.8 / +2.3 ps, 16 slew pins) and made the
+same change: ten clock nets over 56 ps at TT (twelve leaf copies on six
+leaves, three drivers sized up), and the far 25 loads of ``place10317``
+moved to a buffer (the slew repair's only driver). 54 instances were new or
+resized; 109 nets were routed. They differ only in the trunk nets' guides.
+The two routers ran side by side, 14 threads each.
+
+============================== ========================= =========================
+Figure                         r7 (b9da8ce)              r8 (447e08c)
+============================== ========================= =========================
+``eco``                        494.8 s, 6.5 GB           575.0 s, 6.5 GB
+``eco_route``                  1,662.2 s, 16.4 GB        1,827.1 s, 27.6 GB
+violations after each pass     369, 8, 3, 0              387, 10, 5, 0
+SS setup                       +9.3 ps                   +8.6 ps
+hold SS / TT / FF              +5.5 / +6.8 / +4.0 ps     +6.1 / +7.3 / -0.5 ps
+clock slew at TT, worst        58.1 ps (0 over 60)       88.3 ps (8 over 60)
+slew pins at any corner        0                         0
+trunk share (trial t23)        94.89% of 7,912.3 um      91.23% of 7,943.6 um
+============================== ========================= =========================
+
+The trunk shares were measured by ``dump_rules.py`` and ``rules.py`` on
+each ``10_eco.odb`` outside make (trial t23). Against r7's routed database,
+r7's ECO added 36.0 um below M6 on the trunk nets (22.1 um on
+``clknet_1_0__leaf_u_packer.skid_clock``, which gained a pin), and r8's
+added 328.6 um: with the new guides the router put ``delaynet_10_clk``
+(3 pins) wholly on M3 to M5 (100.3 um) and ``clknet_5_11__leaf_clk_regs``
+mostly on M2 and M3. A box guide on M6 and M7 over the pins did not hold
+the router to those layers; why was not traced. 447e08c stays in the
+history as a failed attempt and is reverted, and r7 went to sign-off.
+
+Run r7: sign-off
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at b9d86f4 in /work/main, whose
+``build`` link was set to r7's folder (a first start in a worktree outside
+/work was stopped after a minute: its ``lock`` check found no lock there
+and reported N/A). Make found every stage up to date and ran the views, the
+own checks and the sign-off command (4,900 s)::
+
+  SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup slack +9.3 ps, hold slack +4.0 ps, power 207.8 mW, static IR
+drop 1.01% (7.07 mV), wire 899,847 um; ``electrical`` 13 of 13, ``slack`` 36
+of 36, ``lvs`` 7 of 7, ``routing`` 6 of 6, ``clocks`` 16 of 16.
+
+Own checks (``reports/own_checks.txt``): ``backend-checks-bad``,
+``eco-checks``, ``sim-checks``, ``sim-checks-bad``, ``views-checks`` and
+``views-checks-bad`` pass. Two fail:
+
+* ``checks``::
+
+    FAIL  func: the log has no 'done' section, so the session did not finish
+
+  r7's folder took its ``logs/`` from r6's folder at 03:48, while r6's own
+  checks were writing ``constraints_func.log``; the copy was cut short and
+  newer than its inputs, so make kept it. The check failed on it, as it
+  must. The log was removed and ``make checks`` run alone in r7's folder
+  (154.2 s): 0 failures in both parts.
+* ``backend-checks``::
+
+    FAIL  clock trunk on M6 and M7: 94.89% of 7912.3 um of clock trunk wire (189 nets) on M6 and M7, at least 95% needed
+    FAIL  SS: core skew 89.6 ps exceeds 80 ps
+
+  TT 71.5 ps and FF 61.8 ps pass; SLVT 1.50%; padded cells and reserved
+  tracks pass. r6's final database had also missed the skew (85.9 ps at
+  SS), which r6's records had not said. Against the tree stage's figures
+  (74.9 ps, placement parasitics), the registers moved by -24 to +11 ps
+  relative to the mean on the extracted database (``u_lane2.u_sampler``'s
+  valid flops earliest, the path and sampler registers of lanes 0 to 2
+  latest); the earliest register, ``u_lane0.u_column_capture.spare_data[108]``,
+  is at 286.3 ps and the latest, ``u_lane3.u_column_response.retry_tag[1]``,
+  at 375.9 ps. The cause is not traced.
+
+Trial t23's figure of the trunk share matches ``backend-checks`` on the
+final database. The picture ``doc/route.png`` is ``make route-picture`` on
+r7's ``final_rules.json``.

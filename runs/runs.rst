@@ -66,6 +66,14 @@ r6     a24c302  cts          +0.003     0.000     +0.015       not run   not run
 r6     a24c302  groute       +0.006     0.000     +0.015       0         not run   n/a          trunk estimate 95.04% (922 pins at 0.43 um); worst setup from a macro's rdata_out[40]
 r6     a24c302  droute       n/a        n/a       n/a          0         0         n/a          clean after pass 5, 5,493 s, 17.0 GB; trunk 92.92% (0.59 um below M6 a pin)
 r6     a24c302  eco          -0.014     -0.034    +0.006       n/a       0         n/a          35 changes, clean in one round (559, 9, 5, 0); TT clock slew met; 31 slew pins; no verdict
+r6     a24c302  signoff      -0.014     -0.034    +0.006       0         0         n/a          FAIL: slack (SS -14.2 ps) and electrical (31 slew pins) from the ECO; short gone; skew SS 85.9 ps
+t20    a24c302  sta trial    n/a        n/a       n/a          not run   not run   n/a          ECO sized place10139 (wire-held, 78 loads); its rerouted net lost 52 ps; misses at FF only
+t21    7a1ca60  eco trial    +0.012     0.000     +0.006       n/a       0         n/a          new ECO on r6: far loads buffered; SS +11.5 ps, 0 slew pins
+r7     7a1ca60  groute       +0.018     0.000     +0.012       0         not run   n/a          no trunk rule, 35% slew margin; trunk estimate 95.30% (922 pins at 0.40 um)
+r7     7a1ca60  droute       n/a        n/a       n/a          0         0         n/a          clean after pass 5, 4,176 s, 16.9 GB; trunk 95.20% on 9_route (t22)
+r8     447e08c  eco          +0.009     0.000     -0.001       n/a       0         n/a          trunk nets given M6/M7 guides: trunk 91.23%, clock slew 88.3 ps; reverted
+r7     b9da8ce  eco          +0.009     0.000     +0.004       n/a       0         n/a          54 changes, one round (369, 8, 3, 0); 0 slew pins; trunk 94.89%
+r7     b9d86f4  signoff      +0.009     0.000     +0.004       0         0         n/a          SIGNOFF PASS, 28 passed; own: trunk 94.89%, SS skew 89.6 ps miss
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
@@ -74,4 +82,4 @@ detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 ``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4), ``r1-release.rst``
 (the release run r1), ``r2-release.rst`` (run r2 and trials t5 to t7), ``r3-eco.rst`` (run r3,
 runs r4 to global route, trials t8 to t13), ``r5-r6-tree.rst`` (runs r5 and r6 on a new machine,
-trials t14 to t18).
+trials t14 to t18), ``r7-eco.rst`` (r6's verdict, runs r7 and r8, trials t20 to t23).

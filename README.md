@@ -15,71 +15,64 @@ run records in `runs/`.
 
 ## Status
 
-![routed layout of run r3 (M3, M4, M6, M7)](doc/route.png)
+![routed layout of run r7: macros grey, cells by kind, signal wires on M6 and M7 pale, clock trunk red](doc/route.png)
 
-Not signed off. Run r3 (`runs/r3-eco.rst`) is `make signoff` at commit
-5c56eaf, from a working tree without local changes, in the build folder of
-runs r1 and r2. The stages up to the ECO stage's placement were reused by
-their content signatures. The ECO route, the finish, the views, the own
-checks and `signoff run signoff/rwe.toml --record` ran again, in full, both
-modes at SS, TT and FF:
+**Signed off by the sign-off command: run r7 gives SIGNOFF PASS in both
+modes at every corner.** Two own checks do not pass, so issue 9's closure
+is not complete: `backend-checks` misses the trunk share (94.89% against
+95%) and the core skew at SS (89.6 ps against 80), both listed in
+`signoff/pending`. The own check `checks` failed in the run on a log of the
+constraints session that had been cut short when r6's folder was copied
+(no 'done' section); the session was run again alone in r7's folder and the
+check passed (`runs/r7-eco.rst`).
 
-    SIGNOFF FAIL rwe (not signed off): 24 passed; failed: routing, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+Run r7 (`runs/r7-eco.rst`) is `make signoff SIGNOFF_FLAGS=--record` at
+commit b9d86f4, from a working tree without local changes. Its stages up to
+placement were copied from run r6's folder (built from synthesis, same
+content) and reused by their content signatures; the tree stage to the
+detailed route ran at 7a1ca60, the ECO stage and the finish at b9da8ce, and
+the views, the own checks and the sign-off at b9d86f4, where make found every
+stage up to date. Its verdict:
 
-The ECO stage's route now ends (no DRT-1231). Its change closed:
+    SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- hold at FF: +2.1 ps, against -4.2 ps in r2;
-- the clock slew at TT;
-- the core skew at SS: 75.8 ps, against 84.6.
+What r7 changed against run r6 (SIGNOFF FAIL on `slack` and `electrical`,
+both from its ECO stage):
 
-`slack` and `clocks` failed only on r2's pending rows, under which nothing
-fails any more; those rows are removed. What is left, each in
-`signoff/pending`:
+- The ECO stage's slew repair sized up the driver of a net whose far loads
+  missed while the driver's own slew was low. The net was routed again,
+  its far loads got worse (324.7 ps at SS) and the path through it lost
+  52 ps (r6: SS setup -14.2 ps, 31 slew pins). Such a net's far loads now
+  move to a buffer placed amid them. On r6's database (trial t21) this gave
+  SS setup +11.5 ps and no slew pin; on r7, +9.3 ps and none.
+- The global-route repair aims 35% below the slew limit, from r6's
+  extraction against its guides (1.32 to 1.41 times).
+- The trunk nets carry no rule of their own: each trunk pin takes 0.40 um
+  below M6, against 0.59 um under the trunk rule of r6. r7's routed
+  database measured 95.20%; the ECO's clock leaf copies then routed 12
+  trunk nets again and left 94.89% (own check `backend-checks`, a miss).
+  A run that gave those nets guides on M6 and M7 (r8, 447e08c) made it
+  worse, 91.23%, and was not signed off.
 
-- `routing` and `lvs`: one short on M2 that the ECO route left, between a
-  net it routed and an untouched one. Commit 7d8f687 adds routing rounds
-  that take both nets up; they have not run yet.
-- own check `eco-checks`: the same short.
-- own check `backend-checks`: trunk share 88.87% against 95%.
-
-Runs r5 and r6 (`runs/r5-r6-tree.rst`) were built from synthesis on a new
-machine, whose build folders held nothing. r5, at 88afc8f, gave run r4's
-figures through global route (trunk estimate 94.14%, 1,126 trunk pins).
-r6, at a24c302, rebuilds the 20 small gated trees, which the tree builder
-had left with leaves of about nine registers, in clusters of up to 32, and
-runs the tree stage in two sessions:
-
-- trunk pins 1,126 to 922; global route estimate 95.04%;
-- detailed route clean in 5,493 s at 17.0 GB (0 violations after pass 5);
-- measured on the routed database, the trunk share is 92.92%: each pin
-  now carries 0.59 um below M6, against the 0.43 um that the estimate
-  assumes;
-- r6's ECO stage changed 35 instances and routed them clean in one round.
-  It met the clock slew at TT (worst 57.6 ps) and held hold at +6.9 / +7.9 /
-  +5.8 ps at SS / TT / FF, but it took SS setup from +11.9 to -14.2 ps and
-  the slew misses from 9 to 31 pins (worst 324.7 ps against 320), on the
-  net of one buffer of fanout 78; the cause is not yet traced;
-- r6's sign-off command was still running at this session's landing time,
-  so r6 has no verdict.
-
-The picture shows r3's routed layout (M3, M4, M6 and M7; the kit has no
-layout of the SRAM macros, which show as dark rectangles), written by
-`flow/scripts/picture.py`.
+The picture shows r7's routed block, drawn by `make route-picture`
+(`flow/scripts/route_picture.py`) from the rule checks' layout facts: SRAM
+macros dark grey, flops blue, other cells tan, signal wires on M6 and M7
+pale grey, clock wires on M6 and M7 orange (leaves) and red (trunk).
 
 The table gives the targets against measured results; each figure names the
 run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF FAIL: 24 passed; failed routing and lvs (one short left by the ECO route), slack and clocks (stale pending rows only) (r2: SIGNOFF OPEN) | r3, 5c56eaf |
-| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | SS setup +14.8 ps; hold SS +12.7, TT +11.3, FF +2.1 ps; TT setup +132.1 ps, FF setup +197.3 ps; `slack` met (r2: FF hold -4.2 ps) | r3, 5c56eaf |
-| Timing, `shift` | setup and hold >= 0 at 10 ns | every item of `slack` passes but the stale pending row (r2: FF hold -4.2 ps) | r3, 5c56eaf |
-| Slew | Liberty's 320 ps | 0 pins over at every corner (`electrical` passes; r1: 306 behind `test_mode`'s inverter) | r3, 5c56eaf |
-| Timing after global route, `func` | estimate | r6: SS setup +5.9 ps; hold SS +28.3, TT +22.0, FF +14.9 ps. r4 and r5: +19.3 ps; +34.0, +22.4, +14.7 ps (r2: +12.4 ps; r1: +23.3 ps) | r6, a24c302; r4, e24e6f8; r5, 88afc8f |
-| Global route | no overflow, reserved tracks blocked | no overflow, 28.70% of resources | r1, 544e749 |
-| Detailed route | no violation | 0 violations after the fifth pass, 0 antenna violations, 5,493 s on 14 threads at 17.0 GB (r6); r1: 0 after the seventh pass, 10,609 s at 35.7 GB, signoff drc and lvs pass | r6, a24c302; r1, 544e749 |
-| ECO stage | repairs the last misses on the routed database | 53 instances changed (11 clock leaf copies, 3 drivers sized, hold buffers); route 3,583 s: 566 violations after pass 0, then 24, 7, 3, 3, 1; one M2 short left (`eco-checks` fails) (r2: DRT-1231, fell back) | r3, 5c56eaf |
-| Power | (recorded) | 208.53 mW at TT on the bench's workload run at 1.0 GHz (x1: 216.65 mW) | r1, 544e749 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF PASS: 28 passed (r6: FAIL on slack and electrical; r3: FAIL on one short) | r7, b9d86f4 |
+| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | `slack` passes, 36 of 36 items: worst setup +9.3 ps (SS), worst hold +4.0 ps; ECO report: hold SS +5.5, TT +6.8, FF +4.0 ps, TT setup +145.4, FF +206.9 ps (r6: SS setup -14.2 ps) | r7, b9d86f4 |
+| Timing, `shift` | setup and hold >= 0 at 10 ns | every item of `slack` passes | r7, b9d86f4 |
+| Slew | Liberty's 320 ps | 0 pins over at every corner in both modes (`electrical` 13 of 13; r6: 15 / 24 / 31 pins at SS / TT / FF) | r7, b9d86f4 |
+| Timing after global route, `func` | estimate | r7: SS setup +17.7 ps; hold SS +27.0, TT +21.9, FF +11.9 ps (r6: +5.9 ps; +28.3, +22.0, +14.9 ps) | r7, 7a1ca60; r6, a24c302 |
+| Global route | no overflow, reserved tracks blocked | no overflow, 28.31% of resources; repair at 35% slew margin put 348 buffers on 200 nets | r7, 7a1ca60 |
+| Detailed route | no violation | 0 violations after the fifth pass (29,943, 5,080, 4,059, 134, 12, 0), 0 antenna violations, 4,176 s on 14 threads at 16.9 GB | r7, 7a1ca60 |
+| ECO stage | repairs the last misses on the routed database | 54 instances new or resized (12 clock leaf copies, 3 clock drivers sized, 25 far loads of one wire-held net on a buffer, 38 hold buffers); 109 nets routed in one round (369, 8, 3, 0 violations), 1,662 s; after it SS setup +9.3 ps, hold +5.5 / +6.8 / +4.0 ps, 0 slew pins, clock slew at TT 58.1 ps worst (before: +8.1 ps, 16 slew pins) | r7, b9da8ce |
+| Power | (recorded) | 207.8 mW at TT on the bench's workload run at 1.0 GHz | r7, b9d86f4 |
 | Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 (signoff bench, 16 of 16 items) | r1, 544e749 |
 | Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 | r1, 544e749 |
 | Loop latency | <= 7 cycles | 6 cycles | r3, 5c56eaf |
@@ -89,11 +82,11 @@ run and commit that made it.
 | Cells at synthesis | about 45,000 | 78,012 (open: see runs/i1-place.rst) | r1, 544e749 |
 | Cells | about 50,000 placed | 80,057 placed, 91,667 after the tree, 92,252 after global route (taps aside) | r1, 544e749 |
 | `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
-| SLVT share | <= 28% | 1.72% on the final database (1,591 of 92,316 cells) | r3, 5c56eaf (own check) |
+| SLVT share | <= 28% | 1.50% on the final database (1,385 of 92,402 cells) | r7, b9d86f4 (own check) |
 | Starting utilization, outline | 48%, 2:1, at most 44,430 um2 | 48.08%, die 297.984 x 149.040 um (44,411 um2), core 296.904 x 147.960 um | r1, 544e749 |
-| Core skew | <= 80 ps | SS 75.8 ps over 13,979 registers, TT 62.6, FF 55.4 ps (r2: SS 84.6 ps, a miss) | r3, 5c56eaf (own check) |
-| Static IR drop | <= 2% per rail | VDD 1.01% (7.09 mV), VSS 0.97% (6.78 mV) (x1: 3.43%, 2.19%) | r3, 5c56eaf |
-| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 88.87% of 8,236.5 um in 210 trunk nets after the ECO (miss; r2 89.83%); r6's routed database, before its ECO: 92.92% of 7,716.4 um in 189 nets (miss; its global route estimated 95.04%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks | r3, 5c56eaf (own check); r6, a24c302 (own script on `9_route.odb`, outside make, trial t18) |
+| Core skew | <= 80 ps | SS 89.6 ps over 13,979 registers (miss; 74.9 ps after the tree on placement parasitics), TT 71.5, FF 61.8 ps; r6's final: SS 85.9 ps (miss); r3: 75.8 ps | r7, b9d86f4 (own check) |
+| Static IR drop | <= 2% per rail | 1.01% (7.07 mV) on the worse rail (`ir` passes) | r7, b9d86f4 |
+| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 94.89% of 7,912.3 um in 189 trunk nets after the ECO (miss; 95.20% on the routed database; r6 91.96%, r3 88.87%); 0 abutting padded cells of 21,669; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks (180,709 shapes read) | r7, b9d86f4 (own check) |
 | Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim, size, crossings, structure, equiv and rtl pass | r3, 5c56eaf |
 | Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r1, 544e749 |
 
@@ -221,6 +214,27 @@ Fixes for all but the trunk share are committed after the release commit
 (9ef3b1b, bdd5c23, 9a14c4a, a066307); runs r2 and r3 build them
 (`runs/r2-release.rst`, `runs/r3-eco.rst`).
 
+### Run r7's views, a release candidate
+
+Run r7 is the first run with SIGNOFF PASS. It is not yet made release 1.0:
+its own checks miss the trunk share and the core skew at SS, and
+`doc/integration.rst` still gives r1's figures. The views as r7 built them
+in `build/rwe/views/` (SHA-256; the SPEF files carry the date of their
+writing):
+
+    3a305e5412dbd5fb6bc0bc69782ec9350fc3539b0e9cebf7e0c616500e62d027  rwe.gds
+    a1aeb9b8be3be5d71426d21775d7696e9796567aad4359a5a3a5da9b6bf9855e  rwe.lef
+    50931c81d801171812eac2487853a4b1d4b4a192798b5941526a56ff38c564be  rwe.v
+    128bb95077dc7a837dfca2f9e6b74a6bac7c52f85e1c7dcb07f57a350ed5cd1b  rwe_chains.txt
+    dc70db2cc134c8731ae9642f84f6b18be1dcd6fd9bb8006cf99cd3f9e31b1a57  rwe_func.sdc
+    039add64b5f2db7780c5de0761e7fc6c11bb1f66ff4c9c8fc0885d44ebd1d068  rwe_shift.sdc
+    f853d789a8189954dc5c8d40e0b507511835c46d3b9140feca3638ef4071ac7a  rwe_SS.lib
+    d1585ec06616353fab7a29022063adc1b57b73787bfee030bd21b26b576f343f  rwe_TT.lib
+    c32ddc3d55650fff3c7ef04e1329aeee3126b9457205f5de347482c362e11c7b  rwe_FF.lib
+    ba573e029eed22ba2238457a6e3bad6639b00dcc3a1e02bbe96113472b1f16a1  rwe_SS.spef
+    43042e9aa290e64db0a82b681fcd1d17522c9272c469aae67c470a44883fc3f4  rwe_TT.spef
+    51c21b0dc9156a4e8443fee0e57b57dbd0f899ed2a87cc44bda2489c27bb997a  rwe_FF.spef
+
 ## Closed and open
 
 Closed: the specification, interface and design review; the reference
@@ -232,7 +246,10 @@ one saved database a stage, routed clean (x1, r1); setup at every corner
 and the static IR drop (r1); the own checks and their faulty inputs; the
 views and integration notes (`doc/integration.rst`).
 
-Open (each in `signoff/pending`, figures of run r3 at 5c56eaf,
+Open now (run r7, b9d86f4, SIGNOFF PASS; `signoff/pending`): the trunk
+share, 94.89% against 95%, and the core skew at SS, 89.6 ps against 80
+(own check `backend-checks`). r3's short and r6's setup and slew misses are
+closed. The items below are r3's record (figures of run r3 at 5c56eaf,
 `runs/r3-eco.rst`). r2's hold miss at FF, its clock slew miss at TT and its
 core skew at SS are closed there by the ECO stage, whose route now ends.
 
