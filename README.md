@@ -283,5 +283,6 @@ core skew at SS are closed there by the ECO stage, whose route now ends.
   placed cells. `TAGS` stays at 128 because 64 tags cannot sustain the
   throughput goal at a latency of 100 cycles (`runs/i1-place.rst`).
 - Release 1.0's run r1 is SIGNOFF FAIL. r2, built in r1's folder, is
-  SIGNOFF OPEN, and r3 is SIGNOFF FAIL on one short. None is SIGNOFF PASS,
-  so the block is not signed off.
+  SIGNOFF OPEN, r3 is SIGNOFF FAIL on one short, and r6 SIGNOFF FAIL on
+  slack and slew. Run r7 (b9d86f4) is the first SIGNOFF PASS; it is not yet
+  made the release (section Release 1.0).
