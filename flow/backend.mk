@@ -49,7 +49,7 @@ $(B)/9_route.odb: $(B)/sig/route
 $(B)/9_route.spef: $(B)/9_route.odb $(call stamp,$(COMMON) $(SCRIPTS)/eco_extract.tcl)
 	$(call run,eco_extract,$(OPENROAD) $(SCRIPTS)/eco_extract.tcl)
 
-$(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SCRIPTS)/trunk_guides.tcl $(SCRIPTS)/clock_slew.tcl $(SDC_FUNC) FORCE
+$(B)/sig/eco: $(B)/9_route.odb $(B)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SCRIPTS)/trunk_guides.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/clock_skew.tcl $(SDC_FUNC) FORCE
 	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_% ECO_%)
 
 $(B)/10_eco_place.odb: $(B)/sig/eco

@@ -58,6 +58,14 @@ ECO_HOLD_MARGIN_PS := 5
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
 # loads of a wire-held net over this share of their slew limit go to a buffer
 ECO_SLEW_TARGET_PCT := 90
+# core skew on the extracted wires, balanced by SLVT twins of clock drivers
+# (clock_skew.tcl): run r7 signed off at 89.6 ps at SS, against at most
+# CTS_SKEW_MAX_PS. The ECO aims 6 ps under the limit, for the nets that it
+# routes again and for the difference between its extraction and sign-off's
+ECO_SKEW_TARGET_PS := $(shell echo $$(( $(CTS_SKEW_MAX_PS) - 6 )))
+ECO_MACRO_LEAD_PS := $(CTS_MACRO_LEAD_PS)
+ECO_MACRO_GUARD_PS := 2
+ECO_SKEW_TRIES := 300
 # tries of the ECO route, each after DRT-1231 named pins without access point
 ECO_ROUTE_TRIES := 3
 # routing rounds of one try, each after taking up the nets of the violations left

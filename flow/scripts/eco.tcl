@@ -194,9 +194,52 @@ set clock_slew_margin_ps 4
 # each of the six leaves over the limit held two to four such groups, set
 # apart by macros, the worst 93 um from its buffer). The group nearest the
 # buffer stays on it; each other group gets a copy of the buffer on the same
-# input net, placed at the group's load nearest the centre of the group's box.
+# input net, placed beside the pin of that net nearest to the group (see
+# below), or else at the group's load nearest the centre of the group's box.
 # The number of copies made is returned.
 set clock_split_gap_um 8
+set clock_split_reach_um 40
+
+# Level of every clock net: its clock port, the clock gate above it (or none)
+# and the number of buffers and inverters between that gate (or the port)
+# and the net. Nets of one level reach their loads at about the same time.
+# Nets with a load other than the tree's buffers, inverters and gates (a
+# register, a macro) are listed in ::clock_sink_nets.
+proc clock_net_levels {ports} {
+  set ::clock_sink_nets {}
+  set levels {}
+  foreach port $ports {
+    set frontier [list [list [[[ord::get_db_block] findBTerm $port] getNet] none 0]]
+    while {[llength $frontier]} {
+      lassign [lindex $frontier end] net gate depth
+      set frontier [lrange $frontier 0 end-1]
+      if {$net eq "NULL" || [dict exists $levels [$net getName]]} {
+        continue
+      }
+      dict set levels [$net getName] [list $port $gate $depth]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![clock_tree_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} {
+          dict set ::clock_sink_nets [$net getName] 1
+          continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend frontier [list [$output getNet] [$inst getName] 0]
+        } else {
+          lappend frontier [list [$output getNet] $gate [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $levels
+}
 proc split_leaf {net_name} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -275,13 +318,46 @@ proc split_leaf {net_name} {
       }
     }
     lassign $spot - px py
+    # The copy stands beside the pin nearest to the group's centre of any
+    # trunk net (one that drives only the tree's cells) at the same level as
+    # the buffer's input net, under the same clock gate (clock_net_levels),
+    # when that pin lies within
+    # clock_split_reach_um, and it is driven from that net. The trunk then
+    # gains a pin and no run of its own, and the wire to the group is a
+    # leaf's. On run r7 the copy eco_clock_split_10, placed amid its group
+    # 34 um from its input net's pins, added 21.0 um on M4 and 22.1 um below
+    # M6 to that trunk net; in trial t26, where only the input net's own pins
+    # were looked at, a copy 93 um from them left 70.2 ps of slew at its input.
+    set reach [expr {round($::clock_split_reach_um * $dbu)}]
+    set nearest ""
+    set level ""
+    if {[dict exists $::clock_levels [$input getName]]} {
+      set level [dict get $::clock_levels [$input getName]]
+    }
+    dict for {name other} $::clock_levels {
+      if {$level eq "" || $other ne $level || [dict exists $::clock_sink_nets $name]} {
+        continue
+      }
+      foreach iterm [[$block findNet $name] getITerms] {
+        lassign [$iterm getAvgXY] - tx ty
+        set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
+        if {$distance <= $reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+          set nearest [list $distance $tx $ty $name]
+        }
+      }
+    }
+    set source $input
+    if {$nearest ne ""} {
+      lassign $nearest - px py name
+      set source [$block findNet $name]
+    }
     set index $::clock_copies
     incr ::clock_copies
     set copy eco_clock_split_$index
     set inst [odb::dbInst_create $block $master $copy]
     set new_net [odb::dbNet_create $block eco_clock_split_net_$index]
     $new_net setSigType CLOCK
-    [$inst findITerm A] connect $input
+    [$inst findITerm A] connect $source
     [$inst findITerm Y] connect $new_net
     foreach load $group {
       set iterm [lindex $load 0]
@@ -296,6 +372,9 @@ proc split_leaf {net_name} {
       [expr {[tcl::mathfunc::min {*}$gx] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$gy] / double($dbu)}] \
       [expr {[tcl::mathfunc::max {*}$gx] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$gy] / double($dbu)}] \
       $copy [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    if {$source ne $input} {
+      note "clock leaf $net_name: the copy $copy is driven from [$source getName], not from [$input getName]"
+    }
   }
   return $made
 }
@@ -303,6 +382,31 @@ proc split_leaf {net_name} {
 set clock_limit [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]
 set clock_nets [clock_slew_nets $clock_slew_corner $clock_limit]
 note "clock nets with a load over $clock_limit ps of slew at $clock_slew_corner: [dict size $clock_nets]"
+# First each such net's driver becomes its SLVT twin, which needs no new
+# wire (clock_skew.tcl). On run r7 the copies of split leaves and the sized
+# drivers routed 12 trunk nets again, one of them with 22.1 um on M3 to M5,
+# and the trunk share fell from 95.20% to 94.89%.
+source [file join [file dirname [info script]] clock_skew.tcl]
+set flavour_swaps 0
+foreach net_name [dict keys $clock_nets] {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set twin [flavour_twin $master SL]
+  if {$twin ne ""} {
+    swap_master [[$driver getInst] getName] $twin
+    incr flavour_swaps
+    note [format "clock net %s: %.1f ps at its worst load; driver %s from %s to %s" \
+      $net_name [dict get $clock_nets $net_name] [[$driver getInst] getName] $master $twin]
+  }
+}
+if {$flavour_swaps} {
+  set clock_nets [clock_slew_nets $clock_slew_corner $clock_limit]
+  note "clock nets with a load over $clock_limit ps of slew at $clock_slew_corner after $flavour_swaps drivers became SLVT: [dict size $clock_nets]"
+}
+set clock_levels [clock_net_levels {clk axil_clk}]
 # nets whose loads changed, to be routed again
 set clock_changed {}
 set clock_copies 0
@@ -348,6 +452,13 @@ foreach net_name [dict keys $clock_nets] {
     replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $stronger] 0]
     note "clock net $net_name: driver [$driver getName] sized from $master to $stronger"
   }
+}
+
+# core skew at the first corner, by flavour swaps (clock_skew.tcl)
+set skew_swaps [balance_skew clk [lindex $corners 0] $::env(ECO_SKEW_TARGET_PS) $::env(ECO_MACRO_LEAD_PS) \
+  $::env(ECO_MACRO_GUARD_PS) $::env(ECO_SKEW_TRIES)]
+foreach corner [lrange $corners 1 end] {
+  note [skew_line clk $corner]
 }
 
 # slew misses on data nets
@@ -454,7 +565,7 @@ repair_hold $::env(ECO_HOLD_MARGIN_PS)
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
     dict set changed $name 1
   }
 }
@@ -485,7 +596,11 @@ foreach name $locked {
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set was [dict get $before $name]
+  if {[lreplace $was 0 0 [footprint [lindex $was 0]]] ne [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]} {
     if {![dict exists $changed $name]} {
       incr moved
     }
@@ -559,7 +674,14 @@ foreach net [$block getNets] {
     }
   }
 }
-note "instances new or resized: [dict size $changed]; cells [expr {[llength [$block getInsts]] - $cells_before}] more"
+set flavours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && ![dict exists $changed $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr flavours
+  }
+}
+note "instances new or resized: [dict size $changed]; cells [expr {[llength [$block getInsts]] - $cells_before}] more; flavour swaps, wires kept: $flavours"
 note "nets whose wires were taken up: $destroyed of [dict size $reroute]; unrouted nets with guides $guided, without $unguided; guides cleared on $cleared routed nets"
 # Nets that the resizer made before the global router started tracking get
 # no route from it, so each gets a guide over its pins on M1 to M4.
