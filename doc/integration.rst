@@ -11,7 +11,8 @@ the lower left corner. Signals use M1 to M7, M8 and M9 carry the block's grid,
 and the supply pins are on M9.
 
 Coordinates below are in um from the block's origin, in orientation R0, and
-give pin centres. They were read from the abstract of run r1 and follow
+give pin centres. They were read from the abstract of run r9, the release
+run (the abstract is the same file as run r1's, SHA-256 in the README), and follow
 from ``flow/scripts/pins.tcl`` and ``flow/settings.mk``, so a later run with
 the same netlist, floorplan and pin settings places the pins at the same
 points.
@@ -122,15 +123,19 @@ earlier one does the reverse. A skew outside the uncertainty is not covered
 by the views.
 
 Inside the block a chain of delay buffers at the ``axil_clk`` pin brings the
-control registers to the core tree's insertion delay. In run r1 the
-registers' mean clock arrival on the final database was:
+control registers to the core tree's insertion delay as the clock tree stage
+builds it. The ECO stage on the routed database then gives some drivers of
+the ``clk`` tree their faster SLVT twins, to hold the core skew within
+80 ps, so the ``clk`` registers arrive earlier than the tree stage planned:
+by about 17 ps at SS. In run r9, the release run, the registers' mean clock
+arrival on the final database was:
 
 ========= ============================ ================================ ============
 Corner    ``clk``, 13,979 registers    ``axil_clk``, 190 registers      Difference
 ========= ============================ ================================ ============
-SS        330.8 ps                     341.0 ps                         +10.1 ps
-TT        247.9 ps                     248.1 ps                         +0.3 ps
-FF        201.2 ps                     194.5 ps                         -6.7 ps
+SS        316.4 ps                     341.6 ps                         +25.2 ps
+TT        239.6 ps                     248.2 ps                         +8.6 ps
+FF        197.2 ps                     194.2 ps                         -3.0 ps
 ========= ============================ ================================ ============
 
 The port budgets count from these mean arrivals, not from the clock pins, so
@@ -212,11 +217,11 @@ The static drop from the chip's supply to any cell must stay within 2% of
 the 0.70 V supply on each rail. The share of that budget that the block's own
 grid takes is analysed with each rail fed over its M9 pins.
 
-Measured by the sign-off in run r1, the release run: VDD 1.02% (7.12 mV),
+Measured by the sign-off in run r9, the release run: VDD 1.01% (7.07 mV),
 VSS 0.97% (6.78 mV). The chip's grid up to the M9 pins keeps the rest of the
-2%, about 0.98% (6.9 mV) on VDD and 1.03% on VSS.
+2%, about 0.99% (6.9 mV) on VDD and 1.03% on VSS.
 
-The power of run r1 on the bench's workload at 1.0 GHz was 208.53 mW at TT,
+The power of run r9 on the bench's workload at 1.0 GHz was 207.81 mW at TT,
 about 0.30 A per copy.
 
 Routing over the block
@@ -237,7 +242,7 @@ M7      vertical    0.256 um  x = 0.016 + 0.256 x k        1,164    0.032 um
 ======= =========== ========= ============================ ======== =========
 
 Each reserved track spans the full outline. On the final database of run
-r1, no shape of the block lay on any of them (177,770 shapes on M6 and M7
+r9, no shape of the block lay on any of them (180,562 shapes on M6 and M7
 read by the own check ``backend-checks``). The other tracks of M6 and M7
 carry the feedthrough, the clock trunk and the grid's via stacks.
 
@@ -264,13 +269,12 @@ shift clock. The clock gates take ``scan_en`` as their test enable.
 ``test_mode`` holds the synchronized resets inactive while the chains shift.
 No capture mode is constrained apart from ``func``.
 
-In run r1 the chains held 885 or 886 flops each, 14,162 in all, with three
+In run r9 the chains held 885 or 886 flops each, 14,162 in all, with three
 lockup latches (chains 10, 11 and 15 end in 99, 65 and 24 ``axil_clk``
 flops); ``rwe_chains.txt`` gives each chain's flops in order. ``scan-sim``
-shifted a pattern through every chain of r1's final netlist, written with
-its port nets renamed as the flow now does, with the expected length and
-polarity (``runs/r1-release.rst``; in r1's own make the netlist did not
-compile, see the README).
+shifted a pattern through every chain of r9's final netlist with the
+expected length and polarity: 16 chains, 1,046 shift cycles
+(``runs/r9-release.rst``).
 
 Views
 -----

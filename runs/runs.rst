@@ -74,6 +74,10 @@ r7     7a1ca60  droute       n/a        n/a       n/a          0         0      
 r8     447e08c  eco          +0.009     0.000     -0.001       n/a       0         n/a          trunk nets given M6/M7 guides: trunk 91.23%, clock slew 88.3 ps; reverted
 r7     b9da8ce  eco          +0.009     0.000     +0.004       n/a       0         n/a          54 changes, one round (369, 8, 3, 0); 0 slew pins; trunk 94.89%
 r7     b9d86f4  signoff      +0.009     0.000     +0.004       0         0         n/a          SIGNOFF PASS, 28 passed; own: trunk 94.89%, SS skew 89.6 ps miss
+t26    trial    eco trial    +0.006     0.000     +0.003       n/a       0         n/a          SLVT twins for skew on r7: skew 71.3 ps SS, trunk 95.03%; one clock pin 70.2 ps
+r9     e0e5538  droute       n/a        n/a       n/a          0         0         n/a          release run from an empty folder; 9_route equals r7's (SHA-256), 4,120 s
+r9     6fcdfdd  eco          +0.012     0.000     +0.005       n/a       0         n/a          31 changes, 17 SLVT twins; skew 70.7 ps SS; trunk 95.04%; clock slew 55.8 ps
+r9     6fcdfdd  signoff      +0.012     0.000     +0.005       0         0         n/a          SIGNOFF PASS, 28 passed; every own check passes
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
@@ -82,4 +86,5 @@ detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 ``y2-closure.rst`` (runs y1 to y4, e1 and trials t3 and t4), ``r1-release.rst``
 (the release run r1), ``r2-release.rst`` (run r2 and trials t5 to t7), ``r3-eco.rst`` (run r3,
 runs r4 to global route, trials t8 to t13), ``r5-r6-tree.rst`` (runs r5 and r6 on a new machine,
-trials t14 to t18), ``r7-eco.rst`` (r6's verdict, runs r7 and r8, trials t20 to t23).
+trials t14 to t18), ``r7-eco.rst`` (r6's verdict, runs r7 and r8, trials t20 to t23), ``r9-release.rst``
+(trials t24 to t27 and the release run r9).

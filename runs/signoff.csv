@@ -10,16 +10,16 @@ rwe,bench_loop_latency_cycles,6
 rwe,bench_steps_per_kcycle,4000
 rwe,bench_steps_per_kcycle_end_ns,12121
 rwe,bench_steps_per_kcycle_start_ns,4121
-rwe,cell_area_um2,13400.4
+rwe,cell_area_um2,13397.8
 rwe,core_area_um2,43928.1
 rwe,die_area_um2,44411.5
 rwe,excepted_endpoints,8
 rwe,exceptions,12
-rwe,hold_slack_ns,0.004031
+rwe,hold_slack_ns,0.004855
 rwe,max_delays_ns,13
 rwe,period_ns,1
-rwe,power_mw,207.798
-rwe,setup_slack_ns,0.009262
+rwe,power_mw,207.811
+rwe,setup_slack_ns,0.012181
 rwe,synth_cells,78012
 rwe,timed_endpoints,62764
-rwe,wire_length_um,899847
+rwe,wire_length_um,899711
