@@ -216,6 +216,15 @@ The sign-off command (``make signoff SIGNOFF_FLAGS=--record``, its own
   SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   figures: ... die_area_um2=44412 core_area_um2=43928 cell_area_um2=13398 wire_length_um=8.9971e+05 power_mw=207.81 period_ns=1 setup_slack_ns=0.012181 hold_slack_ns=0.004855 timed_endpoints=62764
 
+* ``slack``, worst paths (``report.json`` of the command)::
+
+    setup/func/SS 0.014375 ns (at least 0), u_lane2.u_row_capture.head_tag[0]/QN to u_lane2.u_row_response.entry[59]/D
+    output_setup/func/SS 0.012181 ns (at least 0), u_control_registers.seed[53]/QN to scan_out[10]
+    hold/func/SS 0.008171 ns (at least 0), scan_in[1] to u_lane0.u_column_response.retry_offset[0]/SI
+    hold/func/TT 0.00756 ns (at least 0), scan_in[1] to u_lane0.u_column_response.retry_offset[0]/SI
+    hold/func/FF 0.004855 ns (at least 0), u_feedthrough.stage_east[564]/QN to u_lane3.u_sampler.u_multiply.carry[3]/SI
+    setup/shift/SS 4.797 ns (at least 0), u_feedthrough.stage_east[575]/QN to scan_lockup_15/D
+
 * ``ir``: VDD 1.0103% (7.07 mV at ``macro_clock_buffer_0``), VSS 0.96857%
   (6.78 mV at ``u_lane3.u_draw_state.u_macro``), at most 2%.
 * ``slack`` 36 of 36, ``electrical`` 13 of 13, ``drc`` 3 of 3 (on 90 of
