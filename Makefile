@@ -4,19 +4,24 @@ SHELL := /bin/bash
 
 include flow/settings.mk
 
-DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/rwe
 B := $(BUILD_DIR)
 
-DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# release 1.1 is release 1.0's locked sources with the ECO's patch, applied
+# to a copy that names its own files in its design.json
+ECO_PATCH := eco/release-1.1.patch
+ECO_SOURCES := $(dir $(B))release-1.1
+DESIGN_JSON := $(ECO_SOURCES)/design.json
+
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+DESIGN_FILES := $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 SDC_FUNC := flow/constraints/rwe_func.sdc
 SDC_SHIFT := flow/constraints/rwe_shift.sdc
 SCRIPTS := flow/scripts
 CHECKS := flow/checks
 
-export FLOW_HOME PLATFORM_DIR LIB_DIR LEF_DIR THREADS BUILD_DIR DESIGN_TOP DESIGN_FILES SDC_FUNC SDC_SHIFT
+export FLOW_HOME PLATFORM_DIR LIB_DIR LEF_DIR THREADS BUILD_DIR DESIGN_JSON DESIGN_TOP DESIGN_FILES SDC_FUNC SDC_SHIFT
 export $(filter SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% REPAIR_% ROUTE_% IR_%,$(.VARIABLES))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -64,6 +69,16 @@ pins: $(B)/4_pins.odb
 pdn: $(B)/5_pdn.odb
 scan: $(B)/6_scan.odb
 place: $(B)/7_place.odb $(B)/place.png
+
+# patched sources, rewritten only where their content changes
+.PHONY: sources
+sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: FORCE
+	@python3 eco/apply.py $(ECO_PATCH) $(ECO_SOURCES)
+	@sha256sum $(ECO_PATCH) >$@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DESIGN_JSON) $(DESIGN_FILES): $(ECO_SOURCES)/applied ;
 
 # synthesis
 $(B)/sig/synth: $(DESIGN_FILES) $(SCRIPTS)/synth.tcl FORCE
@@ -168,7 +183,7 @@ ci:
 # ci-early goes before ci-flow, so that it takes a job as soon as placement ends
 ci-parts: ci-function ci-early ci-flow ci-reset
 
-ci-function:
+ci-function: sources
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 
 ci-early: $(B)/7_place.odb

@@ -35,9 +35,10 @@ in ``runs/``.
        hands out tag 0 again after the reset, and the old response for tag
        0 arriving 90 cycles later is taken as the new walker's row entry.
      - high
-     - For 1,024 cycles after a core reset no request is issued and every
-       response is accepted and dropped. The memory side must answer every
-       request within 1,024 cycles (interface requirement).
+     - For 1,024 cycles after a core reset no request is issued. Every
+       response up to the 1,025th ``clk`` edge after ``rst_n`` rises is
+       accepted and dropped, and the memory side must answer every request by
+       that edge (interface requirement).
      - ``test=core_reset``, with the memory model answering old reads
        after the reset
    * - R3
@@ -286,7 +287,8 @@ connectivity, each with its scan input driven by another scan flop or a
    * - I13
      - Memory side requirements
      - The 1,024-cycle response deadline had no reference point.
-     - Fixed. The deadline is edge 1,025 after ``rst_n`` rises (see I32).
+     - Fixed. The deadline is the 1,025th ``clk`` edge after ``rst_n``
+       rises.
    * - I14
      - Ports
      - No power-up order of the two resets was given.
@@ -365,14 +367,15 @@ connectivity, each with its scan input driven by another scan flop or a
      - Registers
      - ``WALKER_LIMIT`` resets to 256 and is capped at 256 for any ``TAGS``,
        against 2 x ``TAGS`` in the specification.
-     - Open. The RTL is frozen. The interface requires software to write a
-       limit of at most 2 x ``TAGS`` when ``TAGS`` is below 128.
+     - Fixed. ``WALKER_LIMIT`` resets to 2 x ``TAGS`` and writes are capped
+       there.
    * - I30
      - Introduction
      - Valid and ready outputs are gated by the synchronized reset, and
        handshake inputs drive enables, against every port registered next to
        its pin in the specification.
-     - Open. The interface describes the RTL.
+     - Fixed. The specification and the integration notes say what the
+       interface says.
    * - I31
      - Ports
      - ``test_mode`` changes the resets between clock edges, against every
@@ -383,7 +386,8 @@ connectivity, each with its scan input driven by another scan flop or a
      - The last response dropped uncounted is at edge 1,025 after ``rst_n``
        rises, the 1,023rd after the synchronized reset ends, against 1,024
        cycles in the specification.
-     - Open. The interface gives the deadline in pin edges.
+     - Fixed. Every document gives the deadline as the 1,025th ``clk`` edge
+       after ``rst_n`` rises, and ``STATUS.draining`` keeps its 1,024 cycles.
    * - I33
      - Registers
      - ``STATUS.idle`` also covers the path stream's registers and a

@@ -102,8 +102,7 @@ control      215.772   231.180   108   ``axil_rst_n``, ``axil_clk`` (x 215.916),
                                        ports in alphabetical order
 ============ ========= ========= ===== ===============================================
 
-The handshakes of every port are given in Interface, section Ports
-(``doc/interface.rst``).
+The handshakes of every port are given in Interface, section Ports.
 
 Clocks and resets
 -----------------
@@ -155,25 +154,34 @@ Reset            Clock        Effect of this reset alone
 ================ ============ =======================================================
 ``rst_n``        ``clk``      Drops every walker, frees every tag, empties the
                               queues and path buffers, sweeps the cache and clears
-                              the counters. The registers keep their values. For 1,024 cycles after the synchronized
-                              reset ends, no request is issued, every response is
-                              taken and dropped, and no query is taken.
+                              the counters. The registers keep their values. For
+                              1,024 cycles after the synchronized reset ends, no
+                              request is issued and no query is taken. Every
+                              response transferred at or before the 1,025th
+                              ``clk`` edge after ``rst_n`` rises is taken and
+                              dropped.
 ``axil_rst_n``   ``axil_clk`` Returns the registers to their defaults, so the
                               engine is disabled. Walks in flight finish with the
                               core's copies of the seed and retry limit.
 ================ ============ =======================================================
 
-The HBM controller must answer every request issued before a core reset
-within 1,024 cycles after the reset ends. ``test_mode`` holds both
-synchronized resets inactive and must be low in functional operation.
+The HBM controller must answer every request issued before a core reset by
+the 1,025th ``clk`` edge after ``rst_n`` rises, counting the first edge that
+samples it high as edge 1. A later answer is counted as unexpected, or taken
+as the answer to a new request on its tag.
+``test_mode`` holds both synchronized resets inactive and must be low in
+functional operation.
 
 Port timing budgets
 -------------------
 
-Every port is registered next to its pin. The table gives the part of the
-cycle that lies outside the block, as input and output delay from the
-registers' mean clock arrival. The minimum delay is 0 ps on every port. Every
-output is loaded with 10 fF, and every input is driven by a BUFx4.
+Data outputs come straight from registers. Each valid and ready output is a
+register gated by the synchronized reset of its domain and by ``test_mode``,
+and handshake inputs drive register load and clock-gate enables within the
+cycle. The table gives the part of the cycle that lies outside the block, as
+input and output delay from the registers' mean clock arrival. The minimum
+delay is 0 ps on every port. Every output is loaded with 10 fF, and every
+input is driven by a BUFx4.
 
 ================================= ============ ============================ ==============================
 Ports                             Clock        Outside the block            Inside the block

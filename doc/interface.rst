@@ -28,12 +28,15 @@ Name                 Value      Meaning
                                 (the specification accepts 64 to 128)
 tag width            7 bits     for any ``TAGS``
 walker limit         256        reset value and largest value of ``WALKER_LIMIT``,
-                                for any ``TAGS``
+                                2 x ``TAGS``
 input register       2          queries held by the input register and its skid
                                 entry
 lane queue           2          queries held by each lane's queue
 path buffer          128        records a lane
-drain window         1,024      ``clk`` cycles after a core reset (see Resets)
+drain window         1,024      ``clk`` cycles after a core reset ends
+                                (``STATUS.draining``)
+drain deadline       1,025      ``clk`` edge after ``rst_n`` rises, the last at
+                                which a response is dropped uncounted (see Resets)
 cache sweep          256        ``clk`` cycles, after a core reset or an
                                 invalidate
 ==================== ========== ==================================================
@@ -132,31 +135,37 @@ Memory side requirements
 * A response can be transferred at the edge at which its request is
   transferred or at any later edge, never earlier.
 * Each port must accept up to ``TAGS`` outstanding reads, even while all of
-  its responses are held back by a low ``rsp_ready``. Both response ports of
-  a lane can keep ``rsp_ready`` low for as long as ``m_path_tready`` is low.
-  A port that stops taking requests because its responses are stalled can
-  deadlock the lane.
+  its responses are held back by a low ``rsp_ready``. The ``rsp_ready`` of
+  either port can be low at any time and for any number of cycles, for
+  example while ``m_path_tready`` is low or while every row tag of the lane
+  is in flight. A port that stops taking requests because its responses are
+  stalled can deadlock the lane.
 * After a core reset, every response to a request issued before the reset
   must be transferred at or before the 1,025th ``clk`` edge, counting the
   first edge that samples ``rst_n`` high as edge 1 (see Resets).
 
-The block in turn never reissues a tag while it is in flight. A tag is in
-flight from its request's transfer until its response has been taken and
-used. A rejected draw reissues its column read on the same tag, after the
-previous response has been used.
+A tag is in flight from its request's transfer until the first response on
+that tag is transferred. Each response is classified by the state of its tag
+at its transfer. A response on a tag in flight, one at the same edge as its
+request included, is the answer and is kept in the port's response capture
+until the lane takes it. Any other response is unexpected, whether its tag is
+``TAGS`` or above, free, still waiting in the block's request register or
+already answered. An unexpected response is taken at once and dropped, is
+counted in ``UNEXPECTED_TAGS`` exactly 3 edges after its transfer whatever the
+lane is doing, and sets ``STATUS.unexpected``. Responses dropped in the drain
+window are not counted. Note that a second response that arrives after its
+tag's next request has been transferred is taken as the answer to that
+request and cannot be detected.
 
-A response is unexpected when its tag is ``TAGS`` or above, is free, belongs
-to a request still waiting in the block's request register, or has already
-been answered. An unexpected response is taken at once, dropped, counted in
-``UNEXPECTED_TAGS`` and sets ``STATUS.unexpected``. Responses dropped in the
-drain window are not counted. Note that a second response that arrives after
-its tag has been reissued is taken as the answer to the new request and
-cannot be detected.
+The block never reissues a tag while it is in flight, and hands a tag out
+again only after the lane has used its response. A rejected draw reissues
+its column read on the same tag after the previous response has been used.
 
-With the cache disabled, no contention and a read latency of L cycles on both
-ports (from a request's transfer to its response's transfer), the first record
-of a walk leaves 2L + 22 ``clk`` cycles after its query's transfer and each
-further record 2L + 15 cycles after the one before. The time from the last
+With the cache disabled, no contention, ``m_path_tready`` high and a read
+latency of L cycles on both ports (from a request's transfer to its
+response's transfer), the first record of a walk is transferred on
+``m_path`` 2L + 22 ``clk`` edges after its query's transfer, and each
+further record 2L + 15 edges after the one before. The time from the last
 query to ``STATUS.idle`` has no fixed bound, because it grows with the walk
 lengths, the read latency and back-pressure on ``m_path``.
 
@@ -208,9 +217,10 @@ AW and W can arrive in either order or together. The write takes effect at
 the ``axil_clk`` edge after both have been taken, and ``s_axil_bvalid`` rises
 at that edge. Read data are sampled at the ``axil_clk`` edge after AR has been
 taken, and ``s_axil_rvalid`` rises at that edge. One read and one write can be
-outstanding at a time. ``s_axil_awready`` and ``s_axil_wready`` rise again one
-``axil_clk`` cycle after the B transfer, and ``s_axil_arready`` one cycle after
-the R transfer.
+outstanding at a time. With B transferred at ``axil_clk`` edge E,
+``s_axil_awready`` and ``s_axil_wready`` are low after E and high after
+E + 1, so the next AW and W are taken at E + 2 at the earliest.
+``s_axil_arready`` does the same around the R transfer.
 
 Only OKAY (2'b00) and SLVERR (2'b10) are returned. An address that is not in
 the map or not a multiple of 4 gives SLVERR. Such a read returns zero and such
@@ -263,7 +273,7 @@ Registers
      - 0x010
      - [8:0]
      - RW
-     - 0x100 (256)
+     - 2 x ``TAGS`` (0x100)
      - control
      - live walkers a lane
    * - ``RETRY_LIMIT``
@@ -348,8 +358,7 @@ The mapped addresses are therefore 0x000 to 0x02C without 0x01C, and
 0x100 + 0x20i + 4k for i = 0 to 3 and k = 0 to 4. Bits not listed read 0,
 and writes to them are ignored. ``ID`` is a constant. A register reset by the
 control reset keeps its value through a core reset, and one reset by the
-core reset keeps its value through a control reset. ``STATUS`` reads 0x006
-while the core is in reset (see ``STATUS`` below for the values that follow).
+core reset keeps its value through a control reset.
 
 Byte strobes apply per register:
 
@@ -357,9 +366,9 @@ Byte strobes apply per register:
 * ``SEED_LO`` and ``SEED_HI`` take each byte whose strobe is set.
 * A ``STATUS`` clear takes effect only when ``wstrb[1]`` is set.
 * ``WALKER_LIMIT`` merges the strobed bytes into its old value, zero-extended
-  to 32 bits, and then stores the result or 256, whichever is smaller. A
-  write of 0x10 with ``wstrb`` = 4'b0001 over the reset value gives 0x110 and
-  therefore stores 256.
+  to 32 bits, and then stores the result or 2 x ``TAGS``, whichever is
+  smaller. At ``TAGS`` = 128 a write of 0x10 with ``wstrb`` = 4'b0001 over
+  the reset value gives 0x110 and therefore stores 256.
 
 CONTROL
 ~~~~~~~
@@ -376,8 +385,12 @@ Bit   Name             Access Meaning
 ``s_query_tready`` is registered from ``enable``, so a query can still be
 transferred at the first ``clk`` edge after the ``axil_clk`` edge at which a
 write clears it. Queries already in the input register and the lane queues
-are still dispatched and walked, and walks in flight finish. ``cache_enable``
-can change at any time, and the records are the same either way.
+are still dispatched and walked, and walks in flight finish.
+
+``cache_enable`` can change at any time, and for a graph that does not change
+the records are the same either way. Clearing it keeps the cache's entries.
+After the graph in memory changes, software must invalidate the caches before
+walks use the new graph, or cached row entries of the old graph are used.
 
 An invalidate is taken only while no walker is alive in any lane. As for
 ``enable``, ``s_query_tready`` falls one ``clk`` edge after the write of 1
@@ -386,7 +399,9 @@ bit has cleared, so the lanes empty and the sweep can start. Writing 0 does
 not cancel a request, and a write of 1 while the bit is 1 has no effect. A
 write of 1 that takes effect at the ``axil_clk`` edge at which the bit clears
 is lost. A control reset drops a request that is still waiting, and a sweep
-that is already running then finishes with the bit already 0.
+that is already running then finishes with the bit already 0. A core reset
+completes a waiting or running invalidate with the sweep that follows it,
+after which the bit and ``STATUS.sweeping`` read 0.
 
 WALKER_LIMIT and RETRY_LIMIT
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,10 +413,10 @@ live count drops no walker, and admission resumes once the count is below the
 new limit. At 0 no lane admits, but the input register and its skid entry
 still take two queries and hold them, so ``STATUS.idle`` stays 0.
 
-The reset value and the largest stored value are 256 for any ``TAGS``. With
-``TAGS`` below 128, software must write a limit of at most 2 x ``TAGS`` before
-it sets ``CONTROL.enable``, which is the bound that keeps a lane free of
-deadlock (specification, Lane pipeline).
+The reset value and the largest stored value are 2 x ``TAGS`` (256 at
+``TAGS`` = 128, 128 at ``TAGS`` = 64). That is the bound that keeps a lane
+free of deadlock (specification, Lane pipeline), so no value the register
+can hold deadlocks a lane.
 
 A rejection step accepts the draw with ``a + 1 >= RETRY_LIMIT``, where ``a``
 counts from 0, so 0 and 1 both accept the first draw.
@@ -438,15 +453,20 @@ of the last query transfer cannot return a stale 1. ``idle`` covers neither
 the memory ports nor the sweep and the drain window, and can read 1 while
 ``sweeping`` or ``draining`` is 1.
 
-Without traffic, ``STATUS`` reads 0x006 during a core reset, 0x007 once the
-lanes have been quiet for three cycles, 0x005 once the 256-cycle sweep has
-ended and 0x001 after the drain window.
+After a core reset without traffic, with edges counted from the first that
+samples ``rst_n`` high, ``STATUS`` reads 0x006 up to edge 4 and 0x007 from
+edge 5. ``sweeping`` reads 1 up to edge 259 and 0 from edge 260, and
+``draining`` reads 1 up to edge 1,025 and 0 from edge 1,026, so ``STATUS``
+then reads 0x005 and finally 0x001.
 
 Bits 8 and 9 are cleared by writing 1 to them. The bit reads 0 from the
 ``clk`` edge after the write takes effect, which is before the next
 ``axil_clk`` edge. When an event sets the bit in the ``clk`` cycle in which
 the clear arrives, the bit stays set and the clear is consumed, so software
-must write 1 again.
+must write 1 again. For ``unexpected``, with the later of AW and W taken at
+an ``axil_clk`` edge, an unexpected response transferred at that edge or
+earlier is cleared by the write, and one transferred at the next ``clk`` edge
+or later leaves the bit set.
 
 ``STATUS.parity`` and ``PARITY_ERRORS`` cannot be provoked from the pins,
 because the block writes every tag word with its parity and has no error
@@ -455,8 +475,10 @@ injection. A chip testbench can only check that both stay 0.
 Counters
 ~~~~~~~~
 
-Counters are 32 bits, wrap, read 0 during a core reset and are cleared by the
-core reset only. Counters, status bits and the invalidate handshake live on
+Counters are 32 bits, wrap and are cleared by the core reset only. The
+counters are cleared, and ``STATUS`` becomes 0x006, at edge 3 after ``rst_n``
+falls, so a read can still return the old values while the core domain is
+already in reset. Counters, status bits and the invalidate handshake live on
 ``clk`` and are read across the synchronous clock boundary. A read returns
 the value just before the ``axil_clk`` edge that follows the AR transfer.
 
@@ -579,23 +601,25 @@ unknown until the first request.
        and stays low until software sets it again.
    * - ``m_path``
      - ``m_path_tvalid`` falls without a transfer. The beat and every record
-       in the block are lost, and ``m_path_tdata``, ``m_path_tkeep`` and
-       ``m_path_tlast`` read 0.
+       in the block are lost. ``m_path_tdata``, ``m_path_tkeep`` and
+       ``m_path_tlast`` read 0 from edge 4 after the pin falls, and at edges 2
+       and 3 they can still change while ``m_path_tvalid`` is low.
      - Records continue.
    * - ``mem_row<i>``, ``mem_col<i>``
      - ``req_valid`` falls without a transfer, and ``rsp_ready`` is low.
-       After the reset ``rsp_ready`` is high and every response is taken and
-       dropped for the drain window, in which no request is issued.
+       After the reset ``rsp_ready`` is high, every response up to the drain
+       deadline is taken and dropped, and no request is issued in the drain
+       window.
      - Walks continue with the core copies of the seed and retry limit. The
-       cache is disabled, the walker limit returns to 256 and a waiting
-       invalidate is dropped. The seed copy becomes 1 at the next cycle with
-       every lane idle, unless software writes the seed first.
+       cache is disabled, the walker limit returns to 2 x ``TAGS`` and a
+       waiting invalidate is dropped. The seed copy becomes 1 at the next
+       cycle with every lane idle, unless software writes the seed first.
    * - ``s_axil``
      - A pending B or R response is lost without a transfer. The control
        registers return to their reset values.
-     - The slave answers. Counters read 0 and ``STATUS`` reads 0x006. Writes
-       take effect, and an invalidate written during the reset is completed
-       by the sweep that follows it.
+     - The slave answers. Counters read 0 and ``STATUS`` reads 0x006 (see
+       Counters for the edge). Writes take effect, and an invalidate written
+       during the reset is completed by the sweep that follows it.
    * - ``ft_in``, ``ft_out``
      - No reset, data pass.
      - Data pass.
@@ -605,10 +629,9 @@ the input register and the path buffers, starts a cache sweep and clears the
 counters. A walk in flight can therefore end without a last record, and a
 scoreboard must count every query without a last record as lost, including
 the queries transferred at edges 1 and 2. For 1,024 cycles after the
-synchronized reset ends, ``STATUS.draining`` is 1, no request is issued, no
-query is taken and every response is dropped without being counted. At the
-pins, a response transferred at or before edge 1,025 after ``rst_n`` rises is
-dropped uncounted, and one at edge 1,026 on a tag with no read in flight is
+synchronized reset ends, ``STATUS.draining`` is 1, no request is issued and
+no query is taken. A response transferred at or before the 1,025th ``clk``
+edge after ``rst_n`` rises is dropped uncounted, and one at edge 1,026 is
 counted in ``UNEXPECTED_TAGS``.
 
 A control reset alone returns the registers to their reset values, so the
@@ -694,8 +717,9 @@ Outcomes where requests meet
    * - response at the edge of its request's transfer
      - Taken as the answer.
    * - response before its request's transfer, or a second response before
-       the tag is reissued
-     - Unexpected. Taken, dropped and counted.
+       the tag's next request is transferred
+     - Unexpected. Taken at once, dropped and counted 3 edges after its
+       transfer.
    * - ``m_path_tready`` low with full path buffers
      - The column decision and the abnormal ends stop, so
        ``mem_col<i>_rsp_ready`` and ``mem_row<i>_rsp_ready`` can fall and
@@ -721,19 +745,11 @@ specification describes (Lane pipeline, Degree cache) and change no record.
 Differences from the specification
 ----------------------------------
 
-The RTL is frozen, and the rules above follow the RTL where it differs from
-the specification:
+The rules above follow the RTL where it differs from the specification:
 
-* ``WALKER_LIMIT`` resets to 256 and is capped at 256 for any ``TAGS``, where
-  the specification gives 2 x ``TAGS``.
-* The drain window leaves the memory until edge 1,025 after ``rst_n`` rises,
-  which is the 1,023rd edge after the synchronized reset ends, where the
-  specification allows 1,024 cycles after that end.
 * The reset order at power-up matters in four-state simulation, which the
   specification does not mention.
 * ``scan_en`` enables every clock gate in functional operation, so it must be
   0 outside test.
-* Valid and ready outputs are gated by the synchronized reset and by
-  ``test_mode``, and handshake inputs drive enables within the cycle, where
-  the specification has every port registered next to its pin and every
-  handshake changing only after a clock edge.
+* ``test_mode`` gates the valid and ready outputs between clock edges, where
+  the specification has every handshake changing only after a clock edge.

@@ -164,10 +164,26 @@ Row stage (R1, R2)
   stalled the SRAM outputs of its lookup are kept in a holding register, and
   no fill is written.
 
+Response check
+  Each response is judged in the cycle after its transfer, from the lane's
+  tag state as it stands after that edge. Its tag is in flight when it is
+  allocated and held by no other place of the lane: the request register,
+  the head of the response capture, and for the column port also the
+  sampler pipeline, the decision and the retry register. A tag is therefore
+  in flight from its request's transfer (a response at that same edge
+  included) until the first response on it. A response on a tag in flight
+  is the answer and is kept in the port's response capture until the lane
+  takes it. Any other response (tag ``TAGS`` or above, free, still waiting
+  in the request register, or already answered) is unexpected. It is
+  dropped at once, counted in ``UNEXPECTED_TAGS`` exactly 3 cycles after
+  its transfer whatever the lane is doing, and sets ``STATUS.unexpected``.
+  Responses dropped in the drain window after a core reset are not counted.
+
 Row response
-  Registered at the pins. The response's tag addresses the row state store;
-  reading the word frees the tag. The row entry fills the cache (when the
-  cache is enabled) and goes to the sampler with the walker.
+  The head of the row response capture is an answer. Its tag addresses the
+  row state store, and reading the word frees the tag. The row entry fills
+  the cache (when the cache is enabled) and goes to the sampler with the
+  walker.
 
 Sampler (S1 onward)
   Takes a free column tag on entry, so that nothing inside it ever waits for
@@ -179,11 +195,11 @@ Sampler (S1 onward)
   issues the column request.
 
 Column response
-  Registered at the pins. The tag addresses both column state stores. The
-  step is decided as in the walk definition. An accepted step frees the
-  column tag, writes a path record and returns the walker to the merger,
-  unless the walk has ended. A rejection goes back to the sampler with
-  ``a + 1``, keeping its column tag.
+  The head of the column response capture is an answer. Its tag addresses
+  both column state stores. The step is decided as in the walk definition.
+  An accepted step frees the column tag, writes a path record and returns
+  the walker to the merger, unless the walk has ended. A rejection goes back
+  to the sampler with ``a + 1``, keeping its column tag.
 
 Record writer
   Each lane writes its records into its own 128-entry path buffer. An
@@ -230,7 +246,10 @@ fill is written only in a cycle without a lookup and without a stalled R2.
 One fill waits in a fill register; a newer row response replaces it without
 restarting its age. When the fill register has been occupied for 128 cycles
 the merger is held for one cycle so that the fill is written. A parity error
-reads as a miss and is counted. The cache never changes a result.
+reads as a miss and is counted. For a graph that does not change, the cache
+never changes a result. Disabling the cache keeps its entries, so after the
+graph in memory changes an invalidate must run before walks use the new
+graph.
 
 A core reset and an invalidate sweep all 256 tag words invalid, one per
 cycle; lookups miss and fills are dropped meanwhile. An invalidate is taken
@@ -250,8 +269,10 @@ A core reset alone drops every walker, frees every tag, empties the path
 buffers, the query queues and the input register, sweeps the cache and clears
 the counters. The control registers keep their values. Responses to requests
 issued before the reset can still arrive, so for 1,024 cycles after the
-synchronized reset ends the block issues no request, accepts and drops every
-response, and takes no query.
+synchronized reset ends (the drain window) the block issues no request and
+takes no query. Every response transferred at or before the 1,025th ``clk``
+edge after ``rst_n`` rises, where edge 1 is the first edge that samples it
+high, is taken and dropped uncounted.
 
 A control reset alone returns the registers to their defaults, so the engine
 is disabled and takes no new query. Walks in flight finish with the core's
@@ -296,14 +317,16 @@ Tags per port
   sampler depth (about 9 cycles), the request register, the read latency L
   and the three cycles of the response stage. At L = 100 this is about
   113 tags, so ``TAGS`` = 128 sustains one step per cycle up to about
-  L = 115. At 64 tags a lane would sustain only about 64 / 113 of a step per
-  cycle at L = 100, below the throughput goal, so ``TAGS`` stays at 128.
+  L = 115. By the same rule 64 tags sustain one step per cycle up to about
+  L = 50 (four lanes at 64 tags give 4,000 steps per 1,000 cycles up to
+  L = 52 and 3,939 at L = 55), and only about 64 / 113 of a step per cycle
+  at L = 100, below the throughput goal, so ``TAGS`` stays at 128.
 
 Walkers per lane
   A lane at full rate holds about one walker per row tag and one per column
-  tag in flight, about 2 x 118 at L = 100. ``WALKER_LIMIT`` defaults to
-  2 x ``TAGS`` = 256, the largest value that keeps the lane free of
-  deadlock.
+  tag in flight, about 2 x 118 at L = 100. ``WALKER_LIMIT`` resets to and
+  is capped at 2 x ``TAGS`` = 256, which keeps the lane free of deadlock
+  (see Admission).
 
 Fill wait
   With a lookup in every cycle a fill is forced after 128 cycles, which
@@ -485,8 +508,10 @@ Timing budget
 -------------
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets are
-derated by 5% early and late, and the macros by 10%. Every port is
-registered next to its pin.
+derated by 5% early and late, and the macros by 10%. Data outputs come
+straight from registers. Each valid and ready output is a register gated by
+the synchronized reset of its domain and by ``test_mode``, and handshake
+inputs drive register load and clock-gate enables within the cycle.
 
 ================= ========================== =====================================
 Port group        Outside the block           Inside the block (of 1,000 ps)

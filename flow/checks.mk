@@ -13,17 +13,17 @@ sim-checks: scan-sim reset-sim feedthrough-sim loop-latency
 scan-sim:
 	python3 $(CHECKS)/scan_sim.py $(SIM_NETLIST) $(B)/reports/scan_chains.txt $(SIM_CHECKS)/scan
 
-reset-sim:
+reset-sim: sources
 	python3 $(CHECKS)/reset_sim.py $(SIM_CHECKS)/reset --rtl $(DESIGN_FILES) --netlist $(B)/1_synth.v
 
-feedthrough-sim:
+feedthrough-sim: sources
 	python3 $(CHECKS)/feedthrough_sim.py $(SIM_CHECKS)/feedthrough --netlist $(SIM_NETLIST) --rtl $(DESIGN_FILES)
 
-loop-latency:
+loop-latency: sources
 	python3 $(CHECKS)/loop_latency.py --folder $(SIM_CHECKS)/loop
 
 # every check must fail on its faulty input
-sim-checks-bad:
+sim-checks-bad: sources
 	python3 $(CHECKS)/sim_faults.py $(B)/bad $(SIM_NETLIST) $(SIM_TOP_RTL) $(SIM_FEEDTHROUGH_RTL)
 	@if python3 $(CHECKS)/scan_sim.py $(B)/bad/scan_netlist.v $(B)/reports/scan_chains.txt $(SIM_CHECKS)/bad/scan; \
 	then echo "scan-sim passed a netlist with a cut chain and an inverted chain"; exit 1; fi

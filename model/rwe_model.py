@@ -11,8 +11,12 @@ MASK24 = (1 << 24) - 1
 MASK40 = (1 << 40) - 1
 MASK64 = (1 << 64) - 1
 
-HASH_ADD_1 = 0x9E3779B97F4A7C15
-HASH_ADD_3 = 0xBF58476D1CE4E5B9
+# rounds one and three: rotation added to the state, the two rotations of
+# the sum, and the constant XORed in
+HASH_SELF_ROUNDS = ((17, 19, 41, 0x9E3779B97F4A7C15), (43, 23, 47, 0x94D049BB133111EB))
+# rounds two and four: the rotation XORed in, then the inverted and the plain
+# rotation of the AND term
+HASH_SEED_ROUNDS = ((13, 29, 51), (7, 37, 59))
 
 UNIFORM = 0
 ALIAS = 1
@@ -85,12 +89,27 @@ def hash_key(offset, tag, remaining, attempt):
     return ((tag & 0xFFF) << 52 | (remaining & 0x3FF) << 42 | (offset & MASK40)) ^ ((attempt & 0xFF) * 0x0101010101010101)
 
 
+def hash_seed_words(seed):
+    """The word added to the state in rounds two and four."""
+    return rotl(seed, 32), seed
+
+
+def hash_self_round(state, add, first, second, constant):
+    total = (state + rotl(state, add)) & MASK64
+    return total ^ rotl(total, first) ^ rotl(total, second) ^ constant
+
+
+def hash_seed_round(state, word, first, second, third):
+    total = (state + word) & MASK64
+    return total ^ rotl(total, first) ^ (~rotl(total, second) & rotl(total, third) & MASK64)
+
+
 def step_hash(seed, offset, tag, remaining, attempt):
-    x0 = hash_key(offset, tag, remaining, attempt) ^ seed
-    x1 = ((x0 + HASH_ADD_1) & MASK64) ^ rotl(x0, 19) ^ rotl(x0, 41)
-    x2 = ((x1 + rotl(seed, 32)) & MASK64) ^ rotl(x1, 13) ^ rotl(x1, 29)
-    x3 = ((x2 + HASH_ADD_3) & MASK64) ^ rotl(x2, 23) ^ rotl(x2, 47)
-    return ((x3 + seed) & MASK64) ^ rotl(x3, 7) ^ rotl(x3, 37)
+    state = hash_key(offset, tag, remaining, attempt) ^ seed
+    for self_round, seed_round, word in zip(HASH_SELF_ROUNDS, HASH_SEED_ROUNDS, hash_seed_words(seed)):
+        state = hash_self_round(state, *self_round)
+        state = hash_seed_round(state, word, *seed_round)
+    return state
 
 
 def step_hash_vector(seed, offset, tag, remaining, attempt):
@@ -105,15 +124,17 @@ def step_hash_vector(seed, offset, tag, remaining, attempt):
     tag = np.asarray(tag, dtype=u64)
     remaining = np.asarray(remaining, dtype=u64)
     attempt = np.asarray(attempt, dtype=u64)
-    seed = u64(seed)
     key = ((tag & u64(0xFFF)) << u64(52) | (remaining & u64(0x3FF)) << u64(42)
            | (offset & u64(MASK40))) ^ ((attempt & u64(0xFF)) * u64(0x0101010101010101))
+    state = key ^ u64(seed)
     with np.errstate(over="ignore"):
-        x0 = key ^ seed
-        x1 = (x0 + u64(HASH_ADD_1)) ^ rotl_vector(x0, 19) ^ rotl_vector(x0, 41)
-        x2 = (x1 + rotl_vector(seed, 32)) ^ rotl_vector(x1, 13) ^ rotl_vector(x1, 29)
-        x3 = (x2 + u64(HASH_ADD_3)) ^ rotl_vector(x2, 23) ^ rotl_vector(x2, 47)
-        return (x3 + seed) ^ rotl_vector(x3, 7) ^ rotl_vector(x3, 37)
+        for (add, first, second, constant), (rotation, inverted, plain), word in zip(
+                HASH_SELF_ROUNDS, HASH_SEED_ROUNDS, hash_seed_words(seed)):
+            total = state + rotl_vector(state, add)
+            state = total ^ rotl_vector(total, first) ^ rotl_vector(total, second) ^ u64(constant)
+            total = state + u64(word)
+            state = total ^ rotl_vector(total, rotation) ^ (~rotl_vector(total, inverted) & rotl_vector(total, plain))
+    return state
 
 
 def draw_index(draw, degree):
@@ -257,7 +278,7 @@ def golden_case(seed=0x5DEECE66D2B7E151, retry_limit=3):
     return rows, columns, [query.pack() for query in queries], seed, retry_limit
 
 
-def write_case(directory, rows, columns, queries, seed, retry_limit, command):
+def write_case(directory, rows, columns, queries, seed, retry_limit, command, suffix=""):
     """Writes graph_rows.hex, graph_columns.hex, queries.hex, expected.hex
     and settings.hex.
 
@@ -266,21 +287,26 @@ def write_case(directory, rows, columns, queries, seed, retry_limit, command):
     within a walk in step order. settings.hex holds six 64-bit words: row
     entry count, column entry count, query count, record count, seed and
     retry limit.
+
+    With a suffix (such as "-1.1") only the files that depend on the hash are
+    written, as expected<suffix>.hex and settings<suffix>.hex; the graph and
+    query files stay as they are, since the case does not depend on the hash.
     """
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     walks = run(queries, rows, columns, seed, retry_limit)
     records = [record for records in walks for record in records]
 
-    write_hex(directory / "graph_rows.hex", rows, 16, command)
-    write_hex(directory / "graph_columns.hex", columns, 32, command)
-    write_hex(directory / "queries.hex", queries, 16, command,
-              [describe_query(Query.unpack(word)) for word in queries])
-    write_hex(directory / "expected.hex", [record.pack() for record in records], 16, command,
+    if not suffix:
+        write_hex(directory / "graph_rows.hex", rows, 16, command)
+        write_hex(directory / "graph_columns.hex", columns, 32, command)
+        write_hex(directory / "queries.hex", queries, 16, command,
+                  [describe_query(Query.unpack(word)) for word in queries])
+    write_hex(directory / f"expected{suffix}.hex", [record.pack() for record in records], 16, command,
               [describe(record) for record in records])
     settings = [len(rows), len(columns), len(queries), len(records), seed, retry_limit]
     names = ["row entries", "column entries", "queries", "records", "seed", "retry limit"]
-    write_hex(directory / "settings.hex", settings, 16, command, names)
+    write_hex(directory / f"settings{suffix}.hex", settings, 16, command, names)
     return records
 
 
@@ -290,6 +316,8 @@ def main(argv=None):
 
     golden = commands.add_parser("golden", help="write the built-in golden case")
     golden.add_argument("directory")
+    golden.add_argument("--suffix", default="",
+                        help="write only expected<SUFFIX>.hex and settings<SUFFIX>.hex (for example -1.1)")
 
     expect = commands.add_parser("expect", help="records of the queries in a hex file")
     expect.add_argument("--rows", required=True)
@@ -303,7 +331,10 @@ def main(argv=None):
     if arguments.command == "golden":
         rows, columns, queries, seed, retry_limit = golden_case()
         command = f"python3 model/rwe_model.py golden {arguments.directory}"
-        records = write_case(arguments.directory, rows, columns, queries, seed, retry_limit, command)
+        if arguments.suffix:
+            command += f" --suffix {arguments.suffix}"
+        records = write_case(arguments.directory, rows, columns, queries, seed, retry_limit, command,
+                             arguments.suffix)
         print(f"{len(queries)} queries, {len(records)} records in {arguments.directory}")
         return 0
 

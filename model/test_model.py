@@ -19,12 +19,37 @@ def reference_hash(seed, offset, tag, remaining, attempt):
     def rotate(value, amount):
         return ((value << amount) | (value >> (64 - amount))) & mask
 
+    def self_round(x, add, first, second, constant):
+        total = (x + rotate(x, add)) % 2**64
+        return total ^ rotate(total, first) ^ rotate(total, second) ^ constant
+
+    def seed_round(x, word, first, second, third):
+        total = (x + word) % 2**64
+        return total ^ rotate(total, first) ^ ((rotate(total, second) ^ mask) & rotate(total, third))
+
     key = int(f"{tag:012b}{remaining:010b}00{offset:040b}", 2) ^ int(f"{attempt:08b}" * 8, 2)
     x0 = key ^ seed
-    x1 = ((x0 + 0x9E3779B97F4A7C15) % 2**64) ^ rotate(x0, 19) ^ rotate(x0, 41)
-    x2 = ((x1 + rotate(seed, 32)) % 2**64) ^ rotate(x1, 13) ^ rotate(x1, 29)
-    x3 = ((x2 + 0xBF58476D1CE4E5B9) % 2**64) ^ rotate(x2, 23) ^ rotate(x2, 47)
-    return ((x3 + seed) % 2**64) ^ rotate(x3, 7) ^ rotate(x3, 37)
+    x1 = self_round(x0, 17, 19, 41, 0x9E3779B97F4A7C15)
+    x2 = seed_round(x1, rotate(seed, 32), 13, 29, 51)
+    x3 = self_round(x2, 43, 23, 47, 0x94D049BB133111EB)
+    return seed_round(x3, seed, 7, 37, 59)
+
+
+def release_1_0_hash_vector(seed, offset, tag, remaining, attempt):
+    """The hash of release 1.0 (constant additions and rotations only), over
+    numpy arrays; the single-vertex tests must reject it."""
+    def rotate(value, amount):
+        return (value << U64(amount)) | (value >> U64(64 - amount))
+
+    key = ((np.asarray(tag, dtype=U64) << U64(52)) | (np.asarray(remaining, dtype=U64) << U64(42))
+           | np.asarray(offset, dtype=U64)) ^ (np.asarray(attempt, dtype=U64) * U64(0x0101010101010101))
+    seed = U64(seed)
+    with np.errstate(over="ignore"):
+        x0 = key ^ seed
+        x1 = (x0 + U64(0x9E3779B97F4A7C15)) ^ rotate(x0, 19) ^ rotate(x0, 41)
+        x2 = (x1 + rotate(seed, 32)) ^ rotate(x1, 13) ^ rotate(x1, 29)
+        x3 = (x2 + U64(0xBF58476D1CE4E5B9)) ^ rotate(x2, 23) ^ rotate(x2, 47)
+        return (x3 + seed) ^ rotate(x3, 7) ^ rotate(x3, 37)
 
 
 def row(offset, degree):
@@ -70,10 +95,11 @@ class Hash(unittest.TestCase):
         self.assertNotEqual(model.hash_key(1 << 34, 0, 0, 0), model.hash_key(0, 1, 0, 0))
 
     def test_first_round_at_zero(self):
-        x1 = model.HASH_ADD_1
-        x2 = x1 ^ model.rotl(x1, 13) ^ model.rotl(x1, 29)
-        x3 = ((x2 + model.HASH_ADD_3) % 2**64) ^ model.rotl(x2, 23) ^ model.rotl(x2, 47)
-        expected = x3 ^ model.rotl(x3, 7) ^ model.rotl(x3, 37)
+        # key and seed zero: the first sum is zero, so the first round gives its constant
+        x1 = 0x9E3779B97F4A7C15
+        x2 = model.hash_seed_round(x1, 0, 13, 29, 51)
+        x3 = model.hash_self_round(x2, 43, 23, 47, 0x94D049BB133111EB)
+        expected = model.hash_seed_round(x3, 0, 7, 37, 59)
         self.assertEqual(model.step_hash(0, 0, 0, 0, 0), expected)
 
     def test_against_spelled_out_hash(self):
@@ -102,9 +128,9 @@ class Hash(unittest.TestCase):
 
     def test_vectors_for_the_testbench(self):
         self.assertEqual(model.step_hash(1, 0, 0, 0, 0), reference_hash(1, 0, 0, 0, 0))
-        self.assertEqual(model.step_hash(1, 0, 0, 0, 0), 0xF2859643B3E41DB0)
+        self.assertEqual(model.step_hash(1, 0, 0, 0, 0), 0x666787F979051F5F)
         self.assertEqual(model.step_hash(0x5DEECE66D2B7E151, 0xFF_FFFF_FFFF, 0xFFF, 0x3FF, 0xFF),
-                         0x17BDFA371DA82313)
+                         0x83C93D13687C4697)
 
 
 class Index(unittest.TestCase):
@@ -258,7 +284,12 @@ class Walks(unittest.TestCase):
 
 
 class GoldenCase(unittest.TestCase):
-    names = ("graph_rows.hex", "graph_columns.hex", "queries.hex", "expected.hex", "settings.hex")
+    """The graph and query files are release 1.0's and do not depend on the
+    hash; expected.hex and settings.hex stay release 1.0's (its locked bench
+    reads them), and expected-1.1.hex and settings-1.1.hex follow this model."""
+
+    names = ("graph_rows.hex", "graph_columns.hex", "queries.hex")
+    hashed_names = ("expected-1.1.hex", "settings-1.1.hex")
 
     def test_case_files_are_current(self):
         cases = REPOSITORY / "tests" / "cases"
@@ -268,17 +299,28 @@ class GoldenCase(unittest.TestCase):
                              "python3 model/rwe_model.py golden tests/cases")
             for name in self.names:
                 self.assertEqual((cases / name).read_text(), (Path(scratch) / name).read_text(), name)
+            model.write_case(scratch, rows, columns, queries, seed, retry_limit,
+                             "python3 model/rwe_model.py golden tests/cases --suffix -1.1", "-1.1")
+            for name in self.hashed_names:
+                self.assertEqual((cases / name).read_text(), (Path(scratch) / name).read_text(), name)
+
+    def test_golden_command_names_the_files(self):
+        with tempfile.TemporaryDirectory() as scratch:
+            self.assertEqual(model.main(["golden", scratch, "--suffix", "-1.1"]), 0)
+            self.assertEqual(sorted(path.name for path in Path(scratch).iterdir()), sorted(self.hashed_names))
+            self.assertTrue((Path(scratch) / "expected-1.1.hex").read_text().startswith(
+                f"// generated by python3 model/rwe_model.py golden {scratch} --suffix -1.1\n"))
 
     def test_expect_command_reads_case(self):
         cases = REPOSITORY / "tests" / "cases"
-        settings = model.read_hex(cases / "settings.hex")
+        settings = model.read_hex(cases / "settings-1.1.hex")
         with tempfile.TemporaryDirectory() as scratch:
             output = Path(scratch) / "expected.hex"
             model.main(["expect", "--rows", str(cases / "graph_rows.hex"), "--columns",
                         str(cases / "graph_columns.hex"), "--queries", str(cases / "queries.hex"),
                         "--seed", hex(settings[4]), "--retry-limit", str(settings[5]), "--out", str(output)])
-            self.assertEqual(model.read_hex(output), model.read_hex(cases / "expected.hex"))
-        self.assertEqual(len(model.read_hex(cases / "expected.hex")), settings[3])
+            self.assertEqual(model.read_hex(output), model.read_hex(cases / "expected-1.1.hex"))
+        self.assertEqual(len(model.read_hex(cases / "expected-1.1.hex")), settings[3])
         self.assertLess(settings[3], 200)
 
     def test_sparse_hex(self):
@@ -363,7 +405,7 @@ class IndexDraw(unittest.TestCase):
         seed = U64(1)
         with np.errstate(over="ignore"):
             x0 = key ^ seed
-            first_round = (x0 + U64(model.HASH_ADD_1)) ^ (x0 << U64(19) | x0 >> U64(45)) ^ (x0 << U64(41) | x0 >> U64(23))
+            first_round = (x0 + U64(0x9E3779B97F4A7C15)) ^ (x0 << U64(19) | x0 >> U64(45)) ^ (x0 << U64(41) | x0 >> U64(23))
         statistic = coarse_statistic(index_of(first_round, 3_000_000), 3_000_000)
         print(f"\nfirst hash round only: deviate {statistic:.2f}", end=" ")
         self.assertGreater(statistic, COARSE_LIMIT)
@@ -410,6 +452,135 @@ class RejectionDraw(unittest.TestCase):
         print(f"\nspecified hash, seed 1: draw correlation of attempt 0 with 1 and 2 {correlations[0]:.3f} "
               f"{correlations[1]:.3f}, low-weight share {share:.4f}, deviate {statistic:.1f}", end=" ")
         self.assertLess(abs(statistic), FINE_LIMIT)
+
+
+# single-vertex statistics (release 1.1, issue fault 2): related keys must draw independently
+
+FIVE_SIGMA = 5.0
+SINGLE_VERTEX_SEEDS = (1, 0, 1 << 63, 3, (1 << 40) | (1 << 20), 0x1A7EFE3994553765, 0x5DEECE66D2B7E151)
+CASE_D_OFFSETS = (0x0123456789,) + tuple(int(value) for value in np.random.default_rng(1101).integers(
+    0, 2**40, 35, dtype=U64))
+CASE_D_REMAINING = tuple(range(1, 1024, 128))
+CASE_E_BASES = (0x0123400000, 0x5A5A500000, 0xF0F0F00000)
+CASE_E_PAIRS = (("offset", 1), ("offset", 4), ("offset", 1 << 8), ("offset", 1 << 20), ("offset", 1 << 39),
+                ("tag", 1), ("tag", 0x800), ("remaining", 2), ("remaining", 512), ("attempt", 1))
+
+
+def case_d_shares(hash_vector, seed, offsets=CASE_D_OFFSETS, retry_limit=16):
+    """Case D: vertex X of degree 2 at each row offset, entry 0 (Y) of weight
+    2**22 and entry 1 of weight 2**24 - 1, one rejection step for every tag
+    and each remaining count. The share of Y in every offset, and its
+    deviation from 0.2 in standard deviations."""
+    weights = np.array([1 << 22, (1 << 24) - 1], dtype=U64)
+    tag, remaining = np.meshgrid(np.arange(4096, dtype=U64), np.array(CASE_D_REMAINING, dtype=U64), indexing="ij")
+    tag, remaining = tag.ravel(), remaining.ravel()
+    shares = []
+    for offset in offsets:
+        chosen = np.full(tag.size, -1, dtype=np.int64)
+        pending = np.arange(tag.size)
+        for attempt in range(retry_limit):
+            hashed = hash_vector(seed, np.full(pending.size, offset, dtype=U64), tag[pending], remaining[pending],
+                                 np.full(pending.size, attempt, dtype=U64))
+            index = index_of(hashed, 2)
+            accept = (hashed >> U64(40) < weights[index]) | (attempt + 1 >= retry_limit)
+            chosen[pending[accept]] = index[accept].astype(np.int64)
+            pending = pending[~accept]
+            if pending.size == 0:
+                break
+        shares.append(float(np.mean(chosen == 0)))
+    shares = np.array(shares)
+    return shares, (shares - 0.2) / math.sqrt(0.16 / tag.size)
+
+
+def case_e_shares(hash_vector, seed, kind, delta, bases=CASE_E_BASES, degree=16):
+    """Case E: for every tag a one-step uniform walk (remaining 1, attempt 0)
+    from a vertex of degree 16, and a second draw with a related key: the
+    row offset plus delta, the tag XOR delta, the remaining count plus delta
+    or the attempt delta. Share of tags where both pick the same position,
+    for each base offset, and its deviation from 1/16."""
+    tag = np.arange(4096, dtype=U64)
+    ones, zeros = np.ones(4096, dtype=U64), np.zeros(4096, dtype=U64)
+    shares = []
+    for base in bases:
+        first = (np.full(4096, base, dtype=U64), tag, ones, zeros)
+        second = list(first)
+        position = {"offset": 0, "tag": 1, "remaining": 2, "attempt": 3}[kind]
+        second[position] = second[position] ^ U64(delta) if kind == "tag" else second[position] + U64(delta)
+        same = index_of(hash_vector(seed, *first), degree) == index_of(hash_vector(seed, *second), degree)
+        shares.append(float(np.mean(same)))
+    shares = np.array(shares)
+    share = 1 / degree
+    return shares, (shares - share) / math.sqrt(share * (1 - share) / 4096)
+
+
+class SingleVertex(unittest.TestCase):
+    def test_rejection_share_at_each_vertex(self):
+        for seed in SINGLE_VERTEX_SEEDS:
+            shares, deviates = case_d_shares(model.step_hash_vector, seed)
+            print(f"\ncase D seed {seed:#x}: Y in {shares.min():.2%} to {shares.max():.2%} over "
+                  f"{len(CASE_D_OFFSETS)} offsets ({shares[0]:.2%} at 0x0123456789), "
+                  f"largest deviate {np.abs(deviates).max():.1f}", end=" ")
+            self.assertLess(np.abs(deviates).max(), FIVE_SIGMA, hex(seed))
+
+    def test_shared_tag_draws_independently(self):
+        for seed in SINGLE_VERTEX_SEEDS:
+            worst = 0.0
+            for kind, delta in CASE_E_PAIRS:
+                shares, deviates = case_e_shares(model.step_hash_vector, seed, kind, delta)
+                worst = max(worst, float(np.abs(deviates).max()))
+                self.assertLess(np.abs(deviates).max(), FIVE_SIGMA, f"{seed:#x} {kind} {delta:#x}")
+            print(f"\ncase E seed {seed:#x}: {len(CASE_E_PAIRS)} related pairs at {len(CASE_E_BASES)} bases, "
+                  f"largest deviate {worst:.1f}", end=" ")
+
+    def test_check_rejects_release_1_0_hash(self):
+        for seed in (1, 0x1A7EFE3994553765):
+            shares, deviates = case_d_shares(release_1_0_hash_vector, seed)
+            near, _ = case_e_shares(release_1_0_hash_vector, seed, "offset", 4)
+            far, _ = case_e_shares(release_1_0_hash_vector, seed, "offset", 1 << 20)
+            print(f"\nrelease 1.0 hash seed {seed:#x}: case D Y in {shares.min():.2%} to {shares.max():.2%}, "
+                  f"largest deviate {np.abs(deviates).max():.1f}; case E same position O/O+4 {near[0]:.1%}, "
+                  f"O/O+2^20 {far[0]:.1%}", end=" ")
+            if seed == 1:
+                self.assertGreater(np.abs(deviates).max(), FIVE_SIGMA)
+            self.assertGreater(abs(near[0] - 1 / 16), 0.04)
+            self.assertGreater(abs(far[0] - 1 / 16), 0.04)
+
+    def test_avalanche(self):
+        """Each key bit and each change of the attempt flips each output bit about half the time."""
+        generator = np.random.default_rng(1102)
+        count = 1 << 13
+        offset = generator.integers(0, 2**40, count, dtype=U64)
+        tag = generator.integers(0, 4096, count, dtype=U64)
+        remaining = generator.integers(0, 1024, count, dtype=U64)
+        zeros = np.zeros(count, dtype=U64)
+        bits = np.arange(64, dtype=U64)
+        for seed in (1, 0x1A7EFE3994553765):
+            base = model.step_hash_vector(seed, offset, tag, remaining, zeros)
+            changed = [(offset ^ U64(1 << bit), tag, remaining, zeros) for bit in range(40)]
+            changed += [(offset, tag ^ U64(1 << bit), remaining, zeros) for bit in range(12)]
+            changed += [(offset, tag, remaining ^ U64(1 << bit), zeros) for bit in range(10)]
+            changed += [(offset, tag, remaining, zeros + U64(attempt)) for attempt in (1, 2, 3, 0x80)]
+            rates = np.array([(((base ^ model.step_hash_vector(seed, *fields))[:, None] >> bits) & U64(1)).mean(axis=0)
+                              for fields in changed])
+            deviate = float(np.abs(rates - 0.5).max() / (0.5 / math.sqrt(count)))
+            print(f"\navalanche seed {seed:#x}: flip rates {rates.min():.3f} to {rates.max():.3f}, "
+                  f"largest deviate {deviate:.1f}", end=" ")
+            self.assertLess(deviate, FIVE_SIGMA)
+
+    def test_attempt_draws_uncorrelated(self):
+        generator = np.random.default_rng(1103)
+        count = 1 << 18
+        offset = generator.integers(0, 2**40, count, dtype=U64)
+        tag = generator.integers(0, 4096, count, dtype=U64)
+        remaining = generator.integers(1, 1024, count, dtype=U64)
+        for seed in (1, 0):
+            draws = [(model.step_hash_vector(seed, offset, tag, remaining, np.full(count, attempt, dtype=U64))
+                      & U64(model.MASK40)).astype(np.float64) for attempt in range(4)]
+            correlations = [np.corrcoef(draws[0], draws[later])[0, 1] for later in (1, 2, 3)]
+            print(f"\ndraw correlation seed {seed:#x}, attempt 0 with 1 to 3: "
+                  + " ".join(f"{value:+.4f}" for value in correlations), end=" ")
+            for value in correlations:
+                self.assertLess(abs(value) * math.sqrt(count), FIVE_SIGMA)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 include = "signoff/rwe.limits.toml"
-design = "design.json"
+design = "build/release-1.1/design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 

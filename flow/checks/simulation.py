@@ -70,8 +70,8 @@ def run(command, log, timeout):
     return log.read_text()
 
 
-def design(path="design.json"):
-    facts = json.load(open(ROOT / path))
+def design(path=None):
+    facts = json.load(open(ROOT / (path or os.environ.get("DESIGN_JSON", "design.json"))))
     return facts["top"], [ROOT / name for name in facts["files"]], facts
 
 

@@ -55,13 +55,21 @@ set aspect $::env(FLOOR_ASPECT)
 set extra [expr {($aspect - 1) * 2 * $margin}]
 set height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 set height [expr {round($height / $row_height) * $row_height}]
-set die_height [expr {$height + 2 * $margin}]
 
 # Copies of the block abut east to west, so the width is a whole number of
 # reserved M7 groups. Otherwise every other copy's reserved tracks sit half a
 # pitch off its neighbour's.
+# The die never exceeds the specification's area: a row at a time comes off
+# the height until it fits, and the starting utilization rises instead.
 set group [expr {$::env(FLOOR_RESERVED_STRIDE) * 0.064}]
-set die_width [expr {floor($aspect * $die_height / $group + 1e-6) * $group}]
+while 1 {
+  set die_height [expr {$height + 2 * $margin}]
+  set die_width [expr {floor($aspect * $die_height / $group + 1e-6) * $group}]
+  if {$die_width * $die_height <= $::env(FLOOR_DIE_MAX_UM2)} {
+    break
+  }
+  set height [expr {$height - $row_height}]
+}
 set width [expr {$die_width - 2 * $margin}]
 set util [expr {100.0 * $total / ($width * $height)}]
 set report [open $build/reports/floorplan.txt w]
