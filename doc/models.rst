@@ -17,7 +17,7 @@ from the command line:
 
 ::
 
-  python3 model/rwe_model.py golden tests/cases
+  python3 model/rwe_model.py golden tests/cases --suffix -1.1
   python3 model/rwe_model.py expect --rows R --columns C --queries Q \
       --seed S --retry-limit N --out expected.hex
 
@@ -27,60 +27,135 @@ lookups, draws, rejections, steps and walks. Lookups equal ``ROW_READS`` plus
 ``CACHE_HITS``, draws equal ``COLUMN_READS``, and the remaining counts map to
 ``REJECTIONS``, ``STEPS`` and ``WALKS``.
 
-The golden case in ``tests/cases`` is written by the first command. Every
-file starts with a comment line that names the command, followed by one hex
-word a line. Some words carry a comment that decodes them.
+Golden case
+^^^^^^^^^^^
 
-===================== ====== ============================================================
-File                  Width  Contents
-===================== ====== ============================================================
-``graph_rows.hex``    64     row entries, indexed by vertex (32 vertices)
-``graph_columns.hex`` 128    column entries, indexed by entry (79 entries)
-``queries.hex``       64     queries in order (28)
-``expected.hex``      64     records of every walk, in query order and step order (86)
-``settings.hex``      64     row entries, column entries, queries, records, seed, retry limit
-===================== ====== ============================================================
+The golden case is held in ``tests/cases``. Every file starts with a comment
+line that names the command that wrote it, followed by one hex word a line.
+Some words carry a comment that decodes them.
+
+======================== ====== =========================================================
+File                     Width  Contents
+======================== ====== =========================================================
+``graph_rows.hex``       64     row entries, indexed by vertex (32)
+``graph_columns.hex``    128    column entries, indexed by entry (79)
+``queries.hex``          64     queries in order (28)
+``expected-1.1.hex``     64     records of every walk, in query order and step order (84)
+``settings-1.1.hex``     64     row entries, column entries, queries, records, seed,
+                                retry limit
+======================== ====== =========================================================
+
+The graph and query files do not depend on the hash and serve both releases.
+They are written by ``golden tests/cases`` without a suffix. The command with
+``--suffix -1.1`` writes only ``expected-1.1.hex`` and ``settings-1.1.hex``,
+which are release 1.1's results. ``expected.hex`` (86 records) and
+``settings.hex`` hold release 1.0's results and are read by release 1.0's
+locked testbench. The model computes release 1.1's hash and cannot reproduce
+them. Only the suffixed command is run in ``tests/cases``, because the plain
+command also rewrites ``expected.hex`` and ``settings.hex`` with release 1.1's
+records.
+
+Release 1.1's testbench must read ``expected-1.1.hex`` and
+``settings-1.1.hex`` beside the graph and query files. Note that the testbench
+built from release 1.1's patch still names ``expected.hex`` and
+``settings.hex``, both in its ``$readmemh`` calls and in the bench data list,
+so it compares its records with release 1.0's until the patch names the 1.1
+files.
 
 The case uses the seed ``0x5DEECE66D2B7E151`` and a retry limit of 3. It has
 every mode, a length-0 query, a mode-3 query, a start on a degree-0 vertex, a
 walk that reaches a degree-0 vertex, the query tags 0x000 and 0xFFF, and
-rejected draws up to the retry limit. Query tags are unique, so the records
-of a walk can be picked out by tag.
+rejected draws up to the retry limit (8 rejections and 3 draws taken at the
+limit under release 1.1's hash). Query tags are unique, so the records of a
+walk can be picked out by tag.
+
+Tests
+^^^^^
 
 ``model/test_model.py`` runs with ``python3 model/test_model.py`` in about
-4 s. It checks the field layouts, the hash against a second implementation
-written from the text of the specification, known hash values for the
-testbench, hand-worked walks in every mode and every kind of end, retry limits
-of 0, 1, 2, 5 and 255, the 40-bit wrap of the column address, and that the
-golden case on disk is current. Each of eight faults put into a copy of the
-model (no address wrap, ``>`` in the retry compare, the 24-bit index, a wrong
-last flag, a wrong rotation, a wrong key position, a wrong coin position, a
-clear last flag on abnormal records) made tests fail.
+3 s (40 tests). It checks the field layouts, the key layout, the hash against
+a second implementation written from the text of the specification, known
+hash values for the testbench, hand-worked walks in every mode and every kind
+of end, retry limits of 0, 1, 2, 5 and 255, the 40-bit wrap of the column
+address and the ends of the index draw. It also checks that the golden case
+on disk is current. The case is written into a scratch directory, the graph
+and query files by the plain command and the 1.1 files by the suffixed one,
+and each is compared with its copy in ``tests/cases``. The ``expect`` command
+must reproduce ``expected-1.1.hex`` from the case files and
+``settings-1.1.hex``.
+
+The hash statistics of the specification (section Hash, Statistics) are
+checked by the tests of class ``SingleVertex``, and each figure must lie
+within 5 standard deviations of its expected value.
+
+* Case D (rejection at a single vertex) runs at seeds 1, 0, 2**63, 3,
+  2**40 + 2**20, 0x1A7EFE3994553765 and 0x5DEECE66D2B7E151. It takes one step
+  for each of the 4,096 tags and the remaining counts 1 to 897 in steps of
+  128, at 36 row offsets, which are 0x0123456789 and 35 offsets drawn by
+  numpy's ``default_rng(1101)``.
+* Case E (shared tags) runs at the same seeds, at the base offsets
+  0x0123400000, 0x5A5A500000 and 0xF0F0F00000, for ten related pairs (row
+  offset + 1, + 4, + 2**8, + 2**20 and + 2**39, tag bit 0 or bit 11 flipped,
+  remaining count + 2 and + 512, attempt 1).
+* Avalanche runs at seeds 1 and 0x1A7EFE3994553765 over 8,192 random keys.
+  Each of the 62 key bits is flipped, and the attempt is set to 1, 2, 3 and
+  0x80.
+* Attempt correlation runs at seeds 1 and 0 over 262,144 random keys, between
+  the draw of attempt 0 and those of attempts 1, 2 and 3.
+
+The same class runs case D and case E on release 1.0's hash and requires
+them to fail (case D at seed 1, case E at offsets + 4 and + 2**20 at seeds 1
+and 0x1A7EFE3994553765), so the checks are known to find a weak hash.
+
+Each of twelve faults put into a scratch copy of the model made tests fail:
+
+* no wrap of the column address
+* ``>`` in the retry compare
+* the 24-bit index draw
+* the last flag set one step early
+* a clear last flag on abnormal records
+* a wrong rotation (19 to 18 in round one)
+* a wrong key position (the remaining count at bit 41)
+* a wrong coin position (``h[55:32]``)
+* the AND term of the kind ``B`` rounds replaced by a plain rotation
+* a kind ``A`` round that adds its constant instead of a rotation of the state
+* the attempt in the top byte of the key only
+* the two seed words swapped
+
+All twelve were run on release 1.1's model. Each fails the comparison with
+the spelled-out hash, the known values, the hand-worked walks or the golden
+case. Only the kind ``A`` fault also fails ``SingleVertex`` (avalanche and
+case E), so the statistics tests are not the ones that guard the exact hash.
 
 Index draw
 ^^^^^^^^^^
 
 The index draw is tested from the hash over 2,097,152 inputs (query tags 0 to
-4095, remaining counts 1 to 256, two offsets, attempt 0). Each chi-square
-statistic is turned into a normal deviate. Wide bins use the Wilson-Hilferty
-transform. With one bin a neighbor the mean (``d - 1``) and the variance
-(``2 (d - 1) (n - 1) / n``) of the statistic are exact under uniform draws,
-although the chi-square law does not hold at fewer than one sample a bin. A
-draw passes below 3.09 for wide bins and below 4.0 for one bin a neighbor.
+4095, remaining counts 1 to 256, the offsets 0x1234567890 and 0xFFFFFFFF00,
+attempt 0). Each chi-square statistic is turned into a normal deviate. Wide
+bins use the Wilson-Hilferty transform. With one bin a neighbor the mean
+(``d - 1``) and the variance (``2 (d - 1) (n - 1) / n``) of the statistic are
+exact under uniform draws, although the chi-square law does not hold at fewer
+than one sample a bin. A draw passes below 3.09 for wide bins and below 4.0
+for one bin a neighbor.
 
-==================================== ============ ======================= =========
-Draw                                 Degree       Bins                    Deviate
-==================================== ============ ======================= =========
-specified, seed 1                    3,000,000    1,000                   -3.07
-specified, seed 0x5DEECE66D2B7E151   3,000,000    1,000                   -1.50
-specified, seed 1                    3,000,000    one a neighbor          0.60
-specified, seed 1                    9,000,000    one a neighbor          0.01
-specified, seed 0x5DEECE66D2B7E151   3,000,000    one a neighbor          -1.19
-specified, seed 0x5DEECE66D2B7E151   9,000,000    one a neighbor          -2.24
-``(u24 x d) >> 24``, seed 1          3,000,000    one a neighbor          5.80
-``(u24 x d) >> 24``, seed 1          9,000,000    one a neighbor          17.10
-first hash round only                3,000,000    1,000                   1119.72
-==================================== ============ ======================= =========
+Every row below was rerun on release 1.1's model. The last row keeps the
+input of its test, which is release 1.0's first round alone at seed 1, over
+tags 0 to 4095 and remaining counts 1 to 512 placed at key bits 34 and 46.
+
+==================================== ============ ================ ========= ===============
+Draw                                 Degree       Bins             Deviate   Hash
+==================================== ============ ================ ========= ===============
+specified, seed 1                    3,000,000    1,000            -0.04     1.1
+specified, seed 0x5DEECE66D2B7E151   3,000,000    1,000            0.10      1.1
+specified, seed 1                    3,000,000    one a neighbor   -1.22     1.1
+specified, seed 1                    9,000,000    one a neighbor   -0.98     1.1
+specified, seed 0x5DEECE66D2B7E151   3,000,000    one a neighbor   0.10      1.1
+specified, seed 0x5DEECE66D2B7E151   9,000,000    one a neighbor   0.16      1.1
+``(u24 x d) >> 24``, seed 1          3,000,000    one a neighbor   6.33      1.1
+``(u24 x d) >> 24``, seed 1          9,000,000    one a neighbor   16.54     1.1
+first hash round only                3,000,000    1,000            1119.72   1.0, round one
+==================================== ============ ================ ========= ===============
 
 The 24-bit draw gives each neighbor one or two of the 2**24 values at
 9,000,000 neighbors. Wide bins average this out, so only the test with one bin
@@ -89,20 +164,35 @@ a neighbor finds it.
 Rejection draws
 ^^^^^^^^^^^^^^^
 
-Rejection sampling needs the draws of one step to be independent. With the
-attempt in key bits [63:56] alone, they were not. Over 524,288 random
-offsets, tags and remaining counts at seed 1, the index draws of attempts 0
-and 1 correlated by -0.27, and those of attempts 0 and 2 by -0.75. With two
-neighbors of weight 1 and 1/4 and a retry limit of 12, the low-weight
-neighbor was taken in 15.6% of the steps instead of 20.0% (a deviate of
--79). The key now repeats the attempt in every byte. The same test then
-gives correlations of -0.004 and 0.003 and a share of 20.01% (a deviate of
-0.1), and it passes. Independent draws from a software generator give
-19.99%.
+Rejection sampling takes each neighbor in proportion to its weight only if
+the draws of successive attempts at one vertex are independent. Two neighbors
+of weight 1 (0xFFFFFF) and 1/4 (0x400000) with a retry limit of 12 must give
+the low-weight neighbor 20% of the steps. Over 524,288 random offsets, tags
+and remaining counts at seed 1, the draw of attempt 0 correlates with those of
+attempts 1 and 2 by 0.0010 and 0.0036, and the low-weight neighbor is taken
+in 20.03% of the steps (a deviate of 0.54, bound 4.0). Independent draws from
+numpy's ``default_rng(3)`` give 19.99% (a deviate of -0.26).
 
-Note that the wide-bin statistic at seed 1 (-3.07) lies close to the bound
-of 3.09 on the uniform side, which means the histogram over these ordered
-inputs is more even than random draws would make it.
+Case D fixes the vertex and the seed, so that every step differs from the
+others only in its tag and remaining count. Entry 0 has weight 2**22 and
+entry 1 weight 2**24 - 1, so entry 0 must be taken in 20% of the 32,768 steps
+at each offset (one standard deviation is 0.22%). The deviate is the largest
+over the 36 offsets.
+
+=============================  ====================  ===============
+Seed                           Share of entry 0      Largest deviate
+=============================  ====================  ===============
+1                              19.64% to 20.53%      2.38
+0                              19.70% to 20.58%      2.64
+2**63                          19.54% to 20.43%      2.07
+3                              19.64% to 20.43%      1.93
+2**40 + 2**20                  19.54% to 20.58%      2.64
+0x1A7EFE3994553765             19.64% to 20.28%      1.62
+0x5DEECE66D2B7E151             19.45% to 20.54%      2.47
+=============================  ====================  ===============
+
+On release 1.0's hash the same check gives 18.37% to 21.27% at seed 1 (a
+deviate of 7.36) and fails, as the test requires.
 
 Read protocol model
 -------------------
@@ -116,8 +206,10 @@ memory can also send a response with any tag that it has no read for. A core
 reset frees every tag, drops every walker and the request and response
 registers, and starts the drain. During the drain no request is issued and
 every response is dropped. The drain ends only when no read from before a
-reset is left in the memory, which stands for the requirement that the memory
-answers within 1,024 cycles. The environment has two resets and two stray
+reset is left in the memory. This stands for the requirement that every
+response to a read issued before a core reset is transferred at or before
+the 1,025th ``clk`` edge after ``rst_n`` rises, where edge 1 is the first edge
+that samples ``rst_n`` high. The environment has two resets and two stray
 responses to spend, so that the deadlock and liveness checks cannot rely on
 either.
 
@@ -130,14 +222,17 @@ the request. Invariants check that every busy tag has exactly one owner, that
 every walker in flight holds a busy tag and that every issued tag is busy. The liveness property is that
 the lane can always return to idle.
 
-The model had to decide two points that the specification leaves open.
+Two rules of the model are those of the specification's response check, and
+release 1.1's RTL follows them too.
 
-* A response is judged when it is taken at the pins, by a per-tag issued bit
-  that is set when the request is taken by the memory and cleared when the
-  response is taken. Judged by the free-tag bitmap when the state store is
-  read, a stray response on a tag that has been handed out but whose request
-  has not yet been taken is read as that walker's data
-  (``protocol_stray_by_bitmap``).
+* A response is classified at its transfer, by a per-tag issued bit that is
+  set when the memory takes the request and cleared when the response is
+  taken (``take_response`` copies ``issued[tag]`` into the response's
+  ``expected`` flag). A tag is thus in flight from its request's transfer
+  until the first response on it. Judged instead by the free-tag bitmap when
+  the state store is read, a stray response on a tag that has been handed out
+  but whose request the memory has not yet taken is read as that walker's
+  data (``protocol_stray_by_bitmap``).
 * Responses dropped during the drain are not counted in ``UNEXPECTED_TAGS``
   and do not set ``STATUS.unexpected``.
 
@@ -230,7 +325,9 @@ Results
 ``cc -O2 -mcx16`` and runs it on 4 threads, with a limit of 300 s a run. It
 fails unless every verdict is the expected one. The figures are from one run
 of ``make model`` (6 min 17 s in all, compiles included) on a machine shared
-with other jobs, so the times can vary.
+with other jobs, so the times can vary. ``model/protocol.m`` and
+``model/lane.m`` are the same in release 1.1 as in release 1.0, and
+``make model`` was not rerun for release 1.1.
 
 ============================ ============================================ =========== ========= ================
 Configuration                Settings                                     States      Time      Verdict

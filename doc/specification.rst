@@ -105,30 +105,77 @@ Hash
 
 The hash is 64 bits wide. All additions are modulo 2**64 and ``rotl`` is a
 left rotation of a 64-bit word. ``seed`` is the core copy of the 64-bit seed
-register.
+register. The sampler runs one round in each of S1 to S4. Rounds one and
+three are of kind ``A`` and add the state to a rotation of itself. Rounds two
+and four are of kind ``B`` and add a seed word to the state. Each round's
+64-bit adder is a Brent-Kung carry tree, which fits the stage with time to
+spare at a third of the area of a Kogge-Stone tree.
 
 ::
 
   key = {q[11:0], r[9:0], 2'b0, offset[39:0]} ^ {8{a[7:0]}}
+  A(x, k, b, c, K) = s ^ rotl(s, b) ^ rotl(s, c) ^ K,           where s = x + rotl(x, k)
+  B(x, w, b, c, d) = t ^ rotl(t, b) ^ (~rotl(t, c) & rotl(t, d)),  where t = x + w
   x0  = key ^ seed
-  x1  = (x0 + 64'h9E3779B97F4A7C15) ^ rotl(x0, 19) ^ rotl(x0, 41)
-  x2  = (x1 + rotl(seed, 32))       ^ rotl(x1, 13) ^ rotl(x1, 29)
-  x3  = (x2 + 64'hBF58476D1CE4E5B9) ^ rotl(x2, 23) ^ rotl(x2, 47)
-  h   = (x3 + seed)                 ^ rotl(x3, 7)  ^ rotl(x3, 37)
+  x1  = A(x0, 17, 19, 41, 64'h9E3779B97F4A7C15)
+  x2  = B(x1, rotl(seed, 32), 13, 29, 51)
+  x3  = A(x2, 43, 23, 47, 64'h94D049BB133111EB)
+  h   = B(x3, seed, 7, 37, 59)
 
-The row offset is part of the key, so walks that share a query tag draw
-independently once they stand on different vertices. The attempt number is
-repeated in every byte of the key, so that the rounds mix it into every bit
-of the draw and the coin. With the attempt in the top byte alone, the draws
-of successive attempts were correlated (-0.27 and -0.75 between attempt 0
-and attempts 1 and 2 at seed 1), and a light neighbour of weight 1/4 beside
-one of weight 1 was taken 15.6% of the time instead of 20%. Two walks with the same
-start vertex, tag and length under one seed repeat each other exactly;
-software must change the seed between passes that reuse tags.
+The draw is ``h[39:0]`` and the coin ``h[63:40]``. The row offset is part of
+the key, and the attempt number is repeated in every byte of the key. The
+carries of a kind ``A`` sum depend on the data, and the AND term of a kind
+``B`` round is not linear over GF(2), so a fixed difference between two keys
+(another attempt, tag, remaining count or row offset) does not pass through
+the rounds as a fixed difference of the outputs. Walks that share a query tag
+therefore draw independently once they stand on different vertices, and
+successive attempts draw independently, at every seed, the reset value
+included.
+
+Two walks with the same start vertex, tag and length under one seed repeat
+each other exactly. Software must change the seed between passes that reuse
+tags.
 
 The index draw takes 40 bits, so every neighbor of a vertex of degree ``d``
 is chosen with a probability within ``d / 2**40`` of ``1/d`` in relative
 terms (at most 2**-16 for ``d`` below 2**24).
+
+Statistics
+~~~~~~~~~~
+
+The hash must keep every figure below within 5 standard deviations of its
+expected value. The tests of class ``SingleVertex`` in the reference model
+check them at seeds 1, 0, 2**63, 3, 2**40 + 2**20, 0x1A7EFE3994553765 and
+0x5DEECE66D2B7E151 (avalanche at seeds 1 and 0x1A7EFE3994553765, attempt
+correlation at seeds 1 and 0).
+
+Case D (rejection) uses a vertex X of degree 2 with entry 0 of weight 2**22
+and entry 1 of weight 2**24 - 1 and a retry limit of 16. One step is taken
+for each of the 4,096 tags and 8 remaining counts, at 36 row offsets
+(0x0123456789 among them), and the share of entry 0 is compared with 20%.
+Case E (shared tags) takes a one-step uniform walk on a vertex of degree 16
+for every tag, against a walk whose row offset differs by 1, 4, 2**8, 2**20
+or 2**39, whose tag differs in bit 0 or bit 11, whose remaining count
+differs by 2 or 512, or whose attempt is 1, at three base offsets. The share
+of tags where both pick the same position is compared with 1/16.
+
+=============================  ====================================  =================
+Figure                         Measured                              Largest deviation
+=============================  ====================================  =================
+Case D, share of entry 0       19.45% to 20.58% per vertex           2.6
+Case E, same position          6.3% (O, O + 4), 5.9% (O, O + 2**20)  3.9
+                               at seed 1
+Avalanche, flip rate of each   48.1% to 52.0%                        3.6
+bit of ``h`` per key bit or
+attempt change
+Draw correlation, attempt 0    at most 0.0026 in magnitude           1.3
+against attempts 1 to 3
+=============================  ====================================  =================
+
+Over a wider set of ten seeds (those above, 2, 2**63 + 1 and one random odd
+seed), 40 row offsets, 16 remaining counts and eight case E bases, the
+largest deviation is 3.4 for case D, 3.9 for case E, 4.6 for avalanche
+(seed 2**63 + 1) and 2.1 for the draw correlation.
 
 Determinism
 -----------

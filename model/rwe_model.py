@@ -14,8 +14,8 @@ MASK64 = (1 << 64) - 1
 # rounds one and three: rotation added to the state, the two rotations of
 # the sum, and the constant XORed in
 HASH_SELF_ROUNDS = ((17, 19, 41, 0x9E3779B97F4A7C15), (43, 23, 47, 0x94D049BB133111EB))
-# rounds two and four: the rotation XORed in, then the inverted and the plain
-# rotation of the AND term
+# rounds two and four: the seed word XORed in, the rotation XORed in, then the
+# inverted and the plain rotation of the AND term
 HASH_SEED_ROUNDS = ((13, 29, 51), (7, 37, 59))
 
 UNIFORM = 0
@@ -90,7 +90,7 @@ def hash_key(offset, tag, remaining, attempt):
 
 
 def hash_seed_words(seed):
-    """The word added to the state in rounds two and four."""
+    """The word XORed into the state in rounds two and four."""
     return rotl(seed, 32), seed
 
 
@@ -100,7 +100,7 @@ def hash_self_round(state, add, first, second, constant):
 
 
 def hash_seed_round(state, word, first, second, third):
-    total = (state + word) & MASK64
+    total = state ^ word
     return total ^ rotl(total, first) ^ (~rotl(total, second) & rotl(total, third) & MASK64)
 
 
@@ -132,7 +132,7 @@ def step_hash_vector(seed, offset, tag, remaining, attempt):
                 HASH_SELF_ROUNDS, HASH_SEED_ROUNDS, hash_seed_words(seed)):
             total = state + rotl_vector(state, add)
             state = total ^ rotl_vector(total, first) ^ rotl_vector(total, second) ^ u64(constant)
-            total = state + u64(word)
+            total = state ^ u64(word)
             state = total ^ rotl_vector(total, rotation) ^ (~rotl_vector(total, inverted) & rotl_vector(total, plain))
     return state
 

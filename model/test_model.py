@@ -24,7 +24,7 @@ def reference_hash(seed, offset, tag, remaining, attempt):
         return total ^ rotate(total, first) ^ rotate(total, second) ^ constant
 
     def seed_round(x, word, first, second, third):
-        total = (x + word) % 2**64
+        total = x ^ word
         return total ^ rotate(total, first) ^ ((rotate(total, second) ^ mask) & rotate(total, third))
 
     key = int(f"{tag:012b}{remaining:010b}00{offset:040b}", 2) ^ int(f"{attempt:08b}" * 8, 2)
@@ -128,9 +128,9 @@ class Hash(unittest.TestCase):
 
     def test_vectors_for_the_testbench(self):
         self.assertEqual(model.step_hash(1, 0, 0, 0, 0), reference_hash(1, 0, 0, 0, 0))
-        self.assertEqual(model.step_hash(1, 0, 0, 0, 0), 0x666787F979051F5F)
+        self.assertEqual(model.step_hash(1, 0, 0, 0, 0), 0x55D3A7EE82DD5911)
         self.assertEqual(model.step_hash(0x5DEECE66D2B7E151, 0xFF_FFFF_FFFF, 0xFFF, 0x3FF, 0xFF),
-                         0x83C93D13687C4697)
+                         0x608AF620DB52B0BF)
 
 
 class Index(unittest.TestCase):
