@@ -166,9 +166,21 @@ include flow/views.mk
 # own simulation checks
 include flow/checks.mk
 
+# bench runs beyond the sign-off twelve, on release 1.1's copy, and the model's tests
+BENCH_EXTRA_RTL := $(ECO_SOURCES)/rtl
+BENCH_EXTRA_TB := $(ECO_SOURCES)/tb
+BENCH_EXTRA_DIR := $(dir $(B))bench-extra
+BENCH_EXTRA_JOBS := $(THREADS)
+include tests/bench.mk
+bench-extra: sources
+
+.PHONY: model-test
+model-test:
+	python3 model/test_model.py
+
 # continuous integration
 SIGNOFF := signoff run signoff/rwe.toml
-.PHONY: ci ci-parts ci-function ci-early ci-reset model
+.PHONY: ci ci-parts ci-function ci-early ci-reset ci-bench model
 
 # The parts run side by side in CI_JOBS make jobs of CI_THREADS threads. The
 # early sign-off ends last and gets CI_EARLY_JOBS, so with the two other jobs at
@@ -181,13 +193,16 @@ ci:
 	$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going THREADS=$(CI_THREADS) ci-parts
 
 # ci-early goes before ci-flow, so that it takes a job as soon as placement ends
-ci-parts: ci-function ci-early ci-flow ci-reset
+ci-parts: ci-function ci-early ci-flow ci-reset ci-bench
 
 ci-function: sources
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 
 ci-early: $(B)/7_place.odb
 	$(SIGNOFF) --early $(B)/7_place.odb -j $(CI_EARLY_JOBS) --out build/signoff/ci-early
+
+ci-bench: sources
+	$(MAKE) --no-print-directory bench-extra model-test
 
 # reset-sim reads the synthesized netlist without depending on it, so here it
 # waits for synthesis

@@ -40,7 +40,7 @@ File                     Width  Contents
 ``graph_rows.hex``       64     row entries, indexed by vertex (32)
 ``graph_columns.hex``    128    column entries, indexed by entry (79)
 ``queries.hex``          64     queries in order (28)
-``expected-1.1.hex``     64     records of every walk, in query order and step order (84)
+``expected-1.1.hex``     64     records of every walk, in query order and step order (91)
 ``settings-1.1.hex``     64     row entries, column entries, queries, records, seed,
                                 retry limit
 ======================== ====== =========================================================
@@ -65,7 +65,7 @@ files.
 The case uses the seed ``0x5DEECE66D2B7E151`` and a retry limit of 3. It has
 every mode, a length-0 query, a mode-3 query, a start on a degree-0 vertex, a
 walk that reaches a degree-0 vertex, the query tags 0x000 and 0xFFF, and
-rejected draws up to the retry limit (8 rejections and 3 draws taken at the
+rejected draws up to the retry limit (13 rejections and 5 draws taken at the
 limit under release 1.1's hash). Query tags are unique, so the records of a
 walk can be picked out by tag.
 
@@ -73,7 +73,7 @@ Tests
 ^^^^^
 
 ``model/test_model.py`` runs with ``python3 model/test_model.py`` in about
-3 s (40 tests). It checks the field layouts, the key layout, the hash against
+4 s (40 tests). It checks the field layouts, the key layout, the hash against
 a second implementation written from the text of the specification, known
 hash values for the testbench, hand-worked walks in every mode and every kind
 of end, retry limits of 0, 1, 2, 5 and 255, the 40-bit wrap of the column
@@ -107,7 +107,7 @@ The same class runs case D and case E on release 1.0's hash and requires
 them to fail (case D at seed 1, case E at offsets + 4 and + 2**20 at seeds 1
 and 0x1A7EFE3994553765), so the checks are known to find a weak hash.
 
-Each of twelve faults put into a scratch copy of the model made tests fail:
+Each of thirteen faults put into a scratch copy of the model made tests fail:
 
 * no wrap of the column address
 * ``>`` in the retry compare
@@ -121,8 +121,9 @@ Each of twelve faults put into a scratch copy of the model made tests fail:
 * a kind ``A`` round that adds its constant instead of a rotation of the state
 * the attempt in the top byte of the key only
 * the two seed words swapped
+* a kind ``B`` round that adds its seed word instead of XORing it
 
-All twelve were run on release 1.1's model. Each fails the comparison with
+All thirteen were run on release 1.1's model. Each fails the comparison with
 the spelled-out hash, the known values, the hand-worked walks or the golden
 case. Only the kind ``A`` fault also fails ``SingleVertex`` (avalanche and
 case E), so the statistics tests are not the ones that guard the exact hash.
@@ -146,14 +147,14 @@ tags 0 to 4095 and remaining counts 1 to 512 placed at key bits 34 and 46.
 ==================================== ============ ================ ========= ===============
 Draw                                 Degree       Bins             Deviate   Hash
 ==================================== ============ ================ ========= ===============
-specified, seed 1                    3,000,000    1,000            -0.04     1.1
-specified, seed 0x5DEECE66D2B7E151   3,000,000    1,000            0.10      1.1
-specified, seed 1                    3,000,000    one a neighbor   -1.22     1.1
-specified, seed 1                    9,000,000    one a neighbor   -0.98     1.1
-specified, seed 0x5DEECE66D2B7E151   3,000,000    one a neighbor   0.10      1.1
-specified, seed 0x5DEECE66D2B7E151   9,000,000    one a neighbor   0.16      1.1
-``(u24 x d) >> 24``, seed 1          3,000,000    one a neighbor   6.33      1.1
-``(u24 x d) >> 24``, seed 1          9,000,000    one a neighbor   16.54     1.1
+specified, seed 1                    3,000,000    1,000            -0.62     1.1
+specified, seed 0x5DEECE66D2B7E151   3,000,000    1,000            -0.19     1.1
+specified, seed 1                    3,000,000    one a neighbor   -0.98     1.1
+specified, seed 1                    9,000,000    one a neighbor   -0.38     1.1
+specified, seed 0x5DEECE66D2B7E151   3,000,000    one a neighbor   1.51      1.1
+specified, seed 0x5DEECE66D2B7E151   9,000,000    one a neighbor   -0.32     1.1
+``(u24 x d) >> 24``, seed 1          3,000,000    one a neighbor   7.67      1.1
+``(u24 x d) >> 24``, seed 1          9,000,000    one a neighbor   18.05     1.1
 first hash round only                3,000,000    1,000            1119.72   1.0, round one
 ==================================== ============ ================ ========= ===============
 
@@ -169,8 +170,8 @@ the draws of successive attempts at one vertex are independent. Two neighbors
 of weight 1 (0xFFFFFF) and 1/4 (0x400000) with a retry limit of 12 must give
 the low-weight neighbor 20% of the steps. Over 524,288 random offsets, tags
 and remaining counts at seed 1, the draw of attempt 0 correlates with those of
-attempts 1 and 2 by 0.0010 and 0.0036, and the low-weight neighbor is taken
-in 20.03% of the steps (a deviate of 0.54, bound 4.0). Independent draws from
+attempts 1 and 2 by 0.0013 and 0.0016, and the low-weight neighbor is taken
+in 19.96% of the steps (a deviate of -0.79, bound 4.0). Independent draws from
 numpy's ``default_rng(3)`` give 19.99% (a deviate of -0.26).
 
 Case D fixes the vertex and the seed, so that every step differs from the
@@ -182,13 +183,13 @@ over the 36 offsets.
 =============================  ====================  ===============
 Seed                           Share of entry 0      Largest deviate
 =============================  ====================  ===============
-1                              19.64% to 20.53%      2.38
+1                              19.35% to 20.59%      2.95
 0                              19.70% to 20.58%      2.64
-2**63                          19.54% to 20.43%      2.07
-3                              19.64% to 20.43%      1.93
-2**40 + 2**20                  19.54% to 20.58%      2.64
-0x1A7EFE3994553765             19.64% to 20.28%      1.62
-0x5DEECE66D2B7E151             19.45% to 20.54%      2.47
+2**63                          19.67% to 20.69%      3.13
+3                              19.44% to 20.35%      2.54
+2**40 + 2**20                  19.56% to 20.36%      1.97
+0x1A7EFE3994553765             19.57% to 20.41%      1.96
+0x5DEECE66D2B7E151             19.65% to 20.36%      1.61
 =============================  ====================  ===============
 
 On release 1.0's hash the same check gives 18.37% to 21.27% at seed 1 (a

@@ -106,21 +106,21 @@ Hash
 The hash is 64 bits wide. All additions are modulo 2**64 and ``rotl`` is a
 left rotation of a 64-bit word. ``seed`` is the core copy of the 64-bit seed
 register. The sampler runs one round in each of S1 to S4. Rounds one and
-three are of kind ``A`` and add the state to a rotation of itself. Rounds two
-and four are of kind ``B`` and add a seed word to the state. Each round's
-64-bit adder is a Brent-Kung carry tree, which fits the stage with time to
-spare at a third of the area of a Kogge-Stone tree.
+three are of kind ``A`` and add the state to a rotation of itself. Their
+64-bit adders are written as a plain sum and built by synthesis. Rounds two
+and four are of kind ``B``, which XOR a seed word into the state and have no
+adder.
 
 ::
 
   key = {q[11:0], r[9:0], 2'b0, offset[39:0]} ^ {8{a[7:0]}}
-  A(x, k, b, c, K) = s ^ rotl(s, b) ^ rotl(s, c) ^ K,           where s = x + rotl(x, k)
-  B(x, w, b, c, d) = t ^ rotl(t, b) ^ (~rotl(t, c) & rotl(t, d)),  where t = x + w
-  x0  = key ^ seed
-  x1  = A(x0, 17, 19, 41, 64'h9E3779B97F4A7C15)
-  x2  = B(x1, rotl(seed, 32), 13, 29, 51)
-  x3  = A(x2, 43, 23, 47, 64'h94D049BB133111EB)
-  h   = B(x3, seed, 7, 37, 59)
+  A(x, k, b, c, K) = s ^ rotl(s, b) ^ rotl(s, c) ^ K,              where s = x + rotl(x, k)
+  B(x, w, b, c, d) = t ^ rotl(t, b) ^ (~rotl(t, c) & rotl(t, d)),  where t = x ^ w
+  x0 = key ^ seed
+  x1 = A(x0, 17, 19, 41, 64'h9E3779B97F4A7C15)
+  x2 = B(x1, rotl(seed, 32), 13, 29, 51)
+  x3 = A(x2, 43, 23, 47, 64'h94D049BB133111EB)
+  h  = B(x3, seed, 7, 37, 59)
 
 The draw is ``h[39:0]`` and the coin ``h[63:40]``. The row offset is part of
 the key, and the attempt number is repeated in every byte of the key. The
@@ -162,10 +162,11 @@ of tags where both pick the same position is compared with 1/16.
 =============================  ====================================  =================
 Figure                         Measured                              Largest deviation
 =============================  ====================================  =================
-Case D, share of entry 0       19.45% to 20.58% per vertex           2.6
-Case E, same position          6.3% (O, O + 4), 5.9% (O, O + 2**20)  3.9
-                               at seed 1
-Avalanche, flip rate of each   48.1% to 52.0%                        3.6
+Case D, share of entry 0       19.35% to 20.69% per vertex           3.1
+Case E, same position          6.23% (O, O + 4) and 6.25%            4.1
+                               (O, O + 2**20) at seed 1 and base
+                               0x0123400000
+Avalanche, flip rate of each   48.0% to 51.8%                        3.7
 bit of ``h`` per key bit or
 attempt change
 Draw correlation, attempt 0    at most 0.0026 in magnitude           1.3
@@ -173,9 +174,10 @@ against attempts 1 to 3
 =============================  ====================================  =================
 
 Over a wider set of ten seeds (those above, 2, 2**63 + 1 and one random odd
-seed), 40 row offsets, 16 remaining counts and eight case E bases, the
-largest deviation is 3.4 for case D, 3.9 for case E, 4.6 for avalanche
-(seed 2**63 + 1) and 2.1 for the draw correlation.
+seed), with 40 row offsets, 16 remaining counts and eight case E bases drawn
+apart from those of the tests, the largest deviation is 3.2 for case D, 3.9
+for case E, 4.1 for avalanche (seed 2**40 + 2**20) and 2.0 for the draw
+correlation.
 
 Determinism
 -----------
