@@ -15,45 +15,38 @@ run records in `runs/`.
 
 ## Status
 
-![routed layout of run r9: macros grey, cells by kind, signal wires on M6 and M7 pale, clock trunk red](doc/route.png)
+![routed layout of run r10: macros grey, cells by kind, signal wires on M6 and M7 pale, clock trunk red](doc/route.png)
 
-**Release 1.0 is run r9 at commit 6fcdfdd: SIGNOFF PASS in both modes at every corner** (section
-Release 1.0). Every own check passes in the same make: the trunk share is
-95.04% (at least 95%) and the core skew 70.7 / 56.7 / 54.1 ps at SS / TT /
-FF (at most 80 ps), which run r7 had missed (94.89%, 89.6 ps at SS).
-`signoff/pending` holds no row.
+**Release 1.1 has no verdict yet.** Its layout run r10 reached the detailed
+route with no overflow and +4.3 ps of SS setup at global route; the ECO
+stage, the views and the sign-off command have not yet run on it. The last
+signed-off block is release 1.0 (run r9, section Release 1.0), whose layout
+does not hold release 1.1's RTL. The table below gives release 1.0's
+figures except where a row names run r10.
 
-Run r9 (`runs/r9-release.rst`) was built in a clean clone with an empty
-build folder: `make route` at e0e5538 built synthesis to the detailed
-route; the clone was then brought to 6fcdfdd, which changes only the ECO
-stage's files, and `make signoff SIGNOFF_FLAGS=--record` there found every
-stage to the detailed route up to date and built the ECO stage, the finish,
-the views and the own checks and ran the sign-off command. Its verdict:
+Release 1.1 mends three faults of release 1.0 (section Release 1.1,
+`runs/r10-release.rst`):
 
-    SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+- A response is judged at its transfer, from the state of its tag after
+  that edge, and an unexpected one is dropped at once and counted 3 edges
+  after its transfer. Release 1.0 judged a response only when the lane took
+  it, so a second response, or one sent before its request's transfer,
+  could answer a later request.
+- The hash's rounds one and three add the state to a rotation of itself, and
+  rounds two and four mix with an AND term, so draws of related keys are
+  independent at every seed. Release 1.0's rounds were nearly linear over
+  GF(2).
+- `WALKER_LIMIT` resets to 2 x `TAGS` and is capped there, so no value it
+  can hold deadlocks a lane at `TAGS` = 64.
 
-What r9 changed against run r7 (SIGNOFF PASS, own checks missing the trunk
-share and the SS core skew), all in the ECO stage (`flow/scripts/eco.tcl`,
-`flow/scripts/clock_skew.tcl`):
+Release 1.0's RTL and bench are locked, so release 1.1 is that RTL and bench
+with `eco/release-1.1.patch`, which `make sources` applies to a copy under
+`build/release-1.1`; the flow and `signoff/rwe.toml` read the copy. The
+patch's RTL part is the whole of the RTL change, and its bench part adds the
+tests of the six cases, which fail on release 1.0 and pass on 1.1. Run r10
+laid the block out again from an empty build folder.
 
-- The core skew is balanced on the extracted wires: drivers on the clock
-  path of the latest register get their SLVT twins, which have the same
-  outline, pins and wires, so no net is routed again. On r9 the ECO took
-  the SS skew from 91.5 to 72.7 ps with 8 swaps; sign-off's extraction
-  gave 70.7 ps. The kit's RVT cells are not read, so no driver is made
-  slower.
-- A clock net over its slew target first gets its driver's SLVT twin.
-  Leaves held up by their wires still need a split; each copy is now
-  driven from the trunk net of its level and gate whose pin lies nearest
-  to its group, and stands beside that pin, so the trunk gains a pin and no
-  run below M6. The ECO made 31 instances new or resized (r7: 54) and gave 17 their
-  SLVT twins, and the trunk share
-  went from 95.20% on the routed database to 95.04% (r7: 94.89%).
-- r9's stages up to the detailed route give the same databases as r7's
-  (SHA-256 equal), so trials t24 to t27 on r7's routed database foretold
-  r9's ECO exactly.
-
-The picture shows r9's routed block, drawn by `flow/scripts/route_picture.py`
+The picture shows r10's routed block, drawn by `flow/scripts/route_picture.py`
 (the recipe of `make route-picture`) from the rule checks' layout facts:
 SRAM macros dark grey, flops blue, other cells tan, signal wires on M6 and
 M7 pale grey, clock wires on M6 and M7 orange (leaves) and red (trunk).
@@ -91,23 +84,30 @@ run and commit that made it.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9b5613a: `rtl/` and `sim/` are unchanged since,
-and the runs so far (p1, p1g, ft1, x1, y1 to y4, r1) called for no RTL
-change; r1's `rtl` differences are not traced to the RTL (Status). Coverage stands
-at 99.3% of lines and 99.1% of branches (run mut2), and runs in CI. Any later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+Release 1.0's RTL is frozen at commit 9b5613a and locked: `rtl/` and `sim/`
+are unchanged since. Release 1.1 changes the RTL only through
+`eco/release-1.1.patch` (`rwe_response_capture`, `rwe_row_response`,
+`rwe_column_response`, `rwe_lane`, `rwe_hash_round`, `rwe_sampler`,
+`rwe_control_registers`, `rwe`), for the three faults whose failing tests
+are listed in `runs/r10-release.rst`. On release 1.1 coverage stands at
+99.3% of lines and 99.1% of branches and the bench catches 30 of 30 and 20
+of 20 mutants (fbed538); both run in CI. Any later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 The 2:1 outline at 48% starting utilization gives a die of 297.984 x
 149.040 um (44,411 um2, inside the locked 44,430) and a core of 296.904 x
-147.960 um (43,930 um2), with a starting utilization of 48.08%, from the
-floorplan report of run r1. The width is a whole number of M7 pitch groups.
+147.960 um (43,930 um2). The floorplan never lets the die exceed the
+specification's 44,430 um2 (`FLOOR_DIE_MAX_UM2`); release 1.1 fits release
+1.0's outline at 48.09% by the floorplan report of run r10 (48.49% with the
+taps and padding, by the floorplan check). The width is a whole number of M7
+pitch groups.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
 only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
-OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+GNU make, GNU patch, bc,
 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, whose
 Liberty, LEF, GDS and cell models are read where they lie. The Murphi
 models need Debian's `rumur`.
@@ -116,15 +116,21 @@ models need Debian's `rumur`.
 
     make ci
 
-It runs `signoff run signoff/rwe.toml --only lock,design,bench,mutants,coverage`,
+It builds release 1.1's sources (`make sources`: release 1.0's locked
+`rtl/`, `tb/` and `design.json` patched by `eco/release-1.1.patch` into
+`build/release-1.1`) and runs `signoff run signoff/rwe.toml --only
+lock,design,bench,mutants,coverage` on them, the bench's runs at `TAGS` = 64
+(`make bench-extra`, on a copy of the RTL with that default, since the bench
+cannot set a parameter), the reference model's tests (`make model-test`),
 the flow through global placement with its checks, `signoff run --early` on
 the placed database, the floorplan and scan check, and the four-state reset
 simulation. `.ci/run` installs what it uses and runs the same command.
 `make ci` runs its parts side by side in three jobs of two threads (eight
-threads at most); one whole `make ci` took 33:02 in a clean clone on this
-machine with other runs beside it, against 44:35 before the parts ran side
-by side (`runs/c2-ci.rst`), and the CI service reported 744 s for its run at
-0f3f2a6. Most of it is timing-driven global placement.
+threads at most); one whole `make ci` at fbed538 took 19:20 in a clean
+clone on this machine, run at lower priority beside run r10's global route
+(release 1.0: 33:02, `runs/c2-ci.rst`; the CI service reported 1,573 s for
+the last landing of release 1.0). Most of it is timing-driven global
+placement and the two Verilator builds of the bench.
 
 ## Sign-off
 
