@@ -56,7 +56,7 @@ $(B)/10_eco_place.odb: $(B)/sig/eco
 	$(call run,eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 $(B)/sig/eco_route: $(B)/10_eco_place.odb $(COMMON) $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_route.sh FORCE
-	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS DRT_% ECO_ROUTE_TRIES ECO_ROUTE_ROUNDS)
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS DRT_% ECO_ROUTE_TRIES ECO_ROUTE_ROUNDS ECO_ROUTE_WIDE_ROUNDS ECO_ROUTE_WINDOW_UM)
 
 $(B)/10_eco.odb: $(B)/sig/eco_route
 	$(call run,eco_route,bash $(SCRIPTS)/eco_route.sh)

@@ -70,6 +70,8 @@ ECO_SKEW_TRIES := 300
 ECO_ROUTE_TRIES := 3
 # routing rounds of one try, each after taking up the nets of the violations left
 ECO_ROUTE_ROUNDS := 3
+ECO_ROUTE_WIDE_ROUNDS := 2
+ECO_ROUTE_WINDOW_UM := 2
 
 # fill and GDS; the kit has no layout of its SRAM and register file macros
 FINISH_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

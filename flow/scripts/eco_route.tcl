@@ -95,10 +95,40 @@ if {$guided} {
 }
 set violations [count_violations $drc]
 set rounds 1
-while {$violations && $rounds < $::env(ECO_ROUTE_ROUNDS)} {
+set last_round [expr {$::env(ECO_ROUTE_ROUNDS) + $::env(ECO_ROUTE_WIDE_ROUNDS)}]
+while {$violations && $rounds < $last_round} {
   set in [open $drc]
+  set report [read $in]
+  close $in
   set named {}
-  foreach name [regexp -all -inline {net:\S+} [read $in]] {
+
+  # On run r10 seven shorts on M1 and M2 stood through three rounds of
+  # rerouting the two nets that each names, so the later rounds also take up
+  # every net with a pin on a cell near a violation, to give the router room.
+  if {$rounds >= $::env(ECO_ROUTE_ROUNDS)} {
+    set dbu [$block getDefUnits]
+    set margin [expr {round($::env(ECO_ROUTE_WINDOW_UM) * $dbu)}]
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+      set left [expr {round($x1 * $dbu) - $margin}]
+      set bottom [expr {round($y1 * $dbu) - $margin}]
+      set right [expr {round($x2 * $dbu) + $margin}]
+      set top [expr {round($y2 * $dbu) + $margin}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set named $net 1
+          }
+        }
+      }
+    }
+  }
+
+  foreach name [regexp -all -inline {net:\S+} $report] {
     set name [string range $name 4 end]
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -111,7 +141,6 @@ while {$violations && $rounds < $::env(ECO_ROUTE_ROUNDS)} {
       dict set named $net 1
     }
   }
-  close $in
   if {![dict size $named]} {
     break
   }
