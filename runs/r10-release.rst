@@ -145,7 +145,27 @@ clock tree      1,712 s  11,776 cells added; SS setup -1.0 ps, hold +19.4 /
 global route    811 s    no overflow, 28.12% of resources; SS setup +4.3 ps,
                          hold +27.2 / +20.2 / +13.3 ps after repair; 93,288
                          cells
+detailed route  1,955 s  0 violations, 0 antenna violations, 17.0 GB
+ECO             401 s    read on the extracted routed database before the
+                         change: SS setup +2.3 ps, FF hold -5.1 ps; 54
+                         instances changed, 16 of them SLVT twins; core skew
+                         at SS 95.9 to 73.0 ps (TT 59.1, FF 54.2 ps)
+ECO route                7 violations left after its three rounds: shorts on
+                         M1 (``net10789`` and ``_067939_`` at a NAND2x2 near
+                         (170.2, 6.1) um), on M2 (``clknet_leaf_5_clk`` and
+                         ``clknet_leaf_203_clk_regs`` at the leaf buffer
+                         ``clkbuf_leaf_5_clk``, (161.8, 37.5) um; ``_008864_``
+                         and ``net19622`` at (153.3, 135.7) um) and 2 of
+                         minimum area
 =============== ======== ========================================================
+
+Each round took up only the nets that the router's report named, and the
+same shorts stood through all three. f57e6b5 adds up to two further rounds
+that also take up every signal and clock net with a pin on a cell within
+2 um of a violation (``ECO_ROUTE_WIDE_ROUNDS``, ``ECO_ROUTE_WINDOW_UM``).
+Before that change could run, the machine was replaced and r10's build
+folder was lost with it, so r10 has no finish, views or verdict. Run r11
+(below) builds release 1.1 again from an empty folder.
 
 Its worst paths at global route are round one of the hash
 (``u_lane1.u_sampler.s1_state[28]`` to ``s2_hash``, +4.3 to +5.2 ps);

@@ -78,6 +78,9 @@ t26    trial    eco trial    +0.006     0.000     +0.003       n/a       0      
 r9     e0e5538  droute       n/a        n/a       n/a          0         0         n/a          release run from an empty folder; 9_route equals r7's (SHA-256), 4,120 s
 r9     6fcdfdd  eco          +0.012     0.000     +0.005       n/a       0         n/a          31 changes, 17 SLVT twins; skew 70.7 ps SS; trunk 95.04%; clock slew 55.8 ps
 r9     6fcdfdd  signoff      +0.012     0.000     +0.005       0         0         n/a          SIGNOFF PASS, 28 passed; every own check passes
+r10    646310f  groute       +0.004     0.000     +0.013       0         not run   n/a          release 1.1 from an empty folder; 93,288 cells; worst path in hash round one
+r10    646310f  droute       n/a        n/a       n/a          0         0         n/a          clean, 1,955 s, 17.0 GB
+r10    646310f  eco          n/a        n/a       n/a          n/a       7         n/a          54 changes; 7 shorts and min-area left after 3 rounds; build lost with the machine
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
@@ -87,4 +90,5 @@ detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 (the release run r1), ``r2-release.rst`` (run r2 and trials t5 to t7), ``r3-eco.rst`` (run r3,
 runs r4 to global route, trials t8 to t13), ``r5-r6-tree.rst`` (runs r5 and r6 on a new machine,
 trials t14 to t18), ``r7-eco.rst`` (r6's verdict, runs r7 and r8, trials t20 to t23), ``r9-release.rst``
-(trials t24 to t27 and the release run r9).
+(trials t24 to t27 and the release run r9), ``r10-release.rst`` (release 1.1: its
+faults and tests, runs r10 and r11).
