@@ -68,13 +68,12 @@ ECO_MACRO_GUARD_PS := 2
 ECO_SKEW_TRIES := 300
 # tries of the ECO route, each after DRT-1231 named pins without access point
 ECO_ROUTE_TRIES := 3
-# routing rounds of one try: the first routes the ECO's nets; each further
-# round takes up the nets that the violations left name and, from round
-# ECO_ROUTE_ROUNDS + 1 on, every net with a pin on a cell within
-# ECO_ROUTE_WINDOW_UM of a violation. On run r10 rounds two and three, with
-# the named nets alone, left the same seven violations.
-ECO_ROUTE_ROUNDS := 1
-ECO_ROUTE_WIDE_ROUNDS := 3
+# routing rounds, each in a session of its own (eco_route.sh): the first
+# routes the ECO's nets; each further round takes up the nets that the
+# violations left name and, from round ECO_ROUTE_ROUNDS + 1 on, every signal
+# net with a pin on a cell within ECO_ROUTE_WINDOW_UM of a violation
+ECO_ROUTE_ROUNDS := 2
+ECO_ROUTE_WIDE_ROUNDS := 1
 ECO_ROUTE_WINDOW_UM := 2
 
 # fill and GDS; the kit has no layout of its SRAM and register file macros
