@@ -406,6 +406,56 @@ if {$flavour_swaps} {
   set clock_nets [clock_slew_nets $clock_slew_corner $clock_limit]
   note "clock nets with a load over $clock_limit ps of slew at $clock_slew_corner after $flavour_swaps drivers became SLVT: [dict size $clock_nets]"
 }
+# centre of the given STA pins, in um
+proc centroid {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+}
+
+# The loads of a clock net farther from its driver than clock_split_reach_um
+# (Manhattan), as STA pins, when each of them is a macro clock buffer, which
+# the tree stage hangs on the tree after building it (cts.tcl), and at least
+# one other load stands within the reach; an empty list otherwise, so that a
+# net of the trunk that the tree builder spread keeps its loads.
+set clock_repeaters 0
+proc far_clock_loads {net driver} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [$driver getBBox]
+  set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set by [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [expr {$::clock_split_reach_um * $dbu}]
+  set far {}
+  set near 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $bx) + abs($y - $by) > $reach} {
+      if {![string match macro_clock_buffer_* [[$iterm getInst] getName]]} {
+        return {}
+      }
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} {
+        error "no timing pin for [$iterm getName]"
+      }
+      lappend far $pin
+    } else {
+      incr near
+    }
+  }
+  if {!$near} {
+    return {}
+  }
+  return $far
+}
 set clock_levels [clock_net_levels {clk axil_clk}]
 # nets whose loads changed, to be routed again
 set clock_changed {}
@@ -443,6 +493,26 @@ foreach net_name [dict keys $clock_nets] {
   }
   if {$leaf && $loads >= 2 && [string match BUF* $master] && [split_leaf $net_name]} {
     dict set clock_changed $net_name 1
+  } elseif {!$leaf && [llength [set far [far_clock_loads $net $driver]]]} {
+    # A net of the trunk whose far loads lie beyond the split reach, while
+    # others stand near its driver, is held up by its wire: on run r11
+    # clknet_leaf_1_clk drove three loads within 3 um of its buffer and the
+    # macro clock buffer macro_clock_buffer_1 137 um away, which had 117.3 ps
+    # at TT after its driver was sized. A copy of the driver, placed halfway
+    # to the far loads, takes them.
+    set copy eco_clock_repeater_[incr clock_repeaters]
+    lassign [centroid $far] fx fy
+    set box [$driver getBBox]
+    set dbu [$block getDefUnits]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {($dx + $fx) / 2}]
+    set y [expr {($dy + $fy) / 2}]
+    insert_buffer -net $net_name -load_pins $far -buffer_cell $master \
+      -location [list $x $y] -buffer_name $copy
+    dict set clock_changed $net_name 1
+    note [format "clock net %s: %d far loads (%s) moved to the repeater %s (%s) at (%.2f, %.2f) um" \
+      $net_name [llength $far] [join [lmap pin $far {get_full_name $pin}] " "] $copy $master $x $y]
   } else {
     set stronger [stronger $master]
     if {$stronger eq ""} {
@@ -476,17 +546,6 @@ proc pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
-proc centroid {pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set dbu [[ord::get_db_block] getDefUnits]
-  return [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
-}
 
 set buffered {}
 for {set round 0} {$round < 4} {incr round} {
@@ -557,7 +616,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # setup and hold at every corner, ports included
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+# Without pin swaps: a swap keeps the instance, so its nets kept their wires
+# on the swapped pins (run r11: the inputs of the NAND2x2 _130575_, shorts on
+# M1 that the route's first round left).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 repair_hold $::env(ECO_HOLD_MARGIN_PS)
 
 # Only new and resized cells may move: every other cell is locked while they
