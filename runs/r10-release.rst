@@ -159,6 +159,10 @@ ECO route                7 violations left after its three rounds: shorts on
                          minimum area
 =============== ======== ========================================================
 
+Its worst paths at global route are round one of the hash
+(``u_lane1.u_sampler.s1_state[28]`` to ``s2_hash``, +4.3 to +5.2 ps);
+release 1.0's were in the response capture.
+
 Each round took up only the nets that the router's report named, and the
 same shorts stood through all three. f57e6b5 adds up to two further rounds
 that also take up every signal and clock net with a pin on a cell within
@@ -166,7 +170,3 @@ that also take up every signal and clock net with a pin on a cell within
 Before that change could run, the machine was replaced and r10's build
 folder was lost with it, so r10 has no finish, views or verdict. Run r11
 (below) builds release 1.1 again from an empty folder.
-
-Its worst paths at global route are round one of the hash
-(``u_lane1.u_sampler.s1_state[28]`` to ``s2_hash``, +4.3 to +5.2 ps);
-release 1.0's were in the response capture.

@@ -460,6 +460,7 @@ set clock_levels [clock_net_levels {clk axil_clk}]
 # nets whose loads changed, to be routed again
 set clock_changed {}
 set clock_copies 0
+set clock_trunk_sized {}
 foreach net_name [dict keys $clock_nets] {
   set net [$block findNet $net_name]
   set loads 0
@@ -493,26 +494,6 @@ foreach net_name [dict keys $clock_nets] {
   }
   if {$leaf && $loads >= 2 && [string match BUF* $master] && [split_leaf $net_name]} {
     dict set clock_changed $net_name 1
-  } elseif {!$leaf && [llength [set far [far_clock_loads $net $driver]]]} {
-    # A net of the trunk whose far loads lie beyond the split reach, while
-    # others stand near its driver, is held up by its wire: on run r11
-    # clknet_leaf_1_clk drove three loads within 3 um of its buffer and the
-    # macro clock buffer macro_clock_buffer_1 137 um away, which had 117.3 ps
-    # at TT after its driver was sized. A copy of the driver, placed halfway
-    # to the far loads, takes them.
-    set copy eco_clock_repeater_[incr clock_repeaters]
-    lassign [centroid $far] fx fy
-    set box [$driver getBBox]
-    set dbu [$block getDefUnits]
-    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set x [expr {($dx + $fx) / 2}]
-    set y [expr {($dy + $fy) / 2}]
-    insert_buffer -net $net_name -load_pins $far -buffer_cell $master \
-      -location [list $x $y] -buffer_name $copy
-    dict set clock_changed $net_name 1
-    note [format "clock net %s: %d far loads (%s) moved to the repeater %s (%s) at (%.2f, %.2f) um" \
-      $net_name [llength $far] [join [lmap pin $far {get_full_name $pin}] " "] $copy $master $x $y]
   } else {
     set stronger [stronger $master]
     if {$stronger eq ""} {
@@ -521,6 +502,9 @@ foreach net_name [dict keys $clock_nets] {
     }
     replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $stronger] 0]
     note "clock net $net_name: driver [$driver getName] sized from $master to $stronger"
+    if {!$leaf} {
+      lappend clock_trunk_sized $net_name
+    }
   }
 }
 
@@ -529,6 +513,37 @@ set skew_swaps [balance_skew clk [lindex $corners 0] $::env(ECO_SKEW_TARGET_PS) 
   $::env(ECO_MACRO_GUARD_PS) $::env(ECO_SKEW_TRIES)]
 foreach corner [lrange $corners 1 end] {
   note [skew_line clk $corner]
+}
+
+# A net of the trunk whose far loads lie beyond the split reach, while others
+# stand near its driver, is held up by its wire: on run r11 clknet_leaf_1_clk
+# drove three loads within 3 um of its buffer and the macro clock buffer
+# macro_clock_buffer_1 137 um away, which had 117.3 ps at TT after its driver
+# was sized. A copy of the driver, placed halfway to the far loads, takes
+# them. It comes after the skew balance: placed before it, its unextracted
+# wires showed that macro 65 ps ahead of the register mean, the balance chose
+# other drivers, and FF hold fell to -11.8 ps (ff395d9).
+foreach net_name $clock_trunk_sized {
+  set net [$block findNet $net_name]
+  set driver [[$net getFirstOutput] getInst]
+  set far [far_clock_loads $net $driver]
+  if {![llength $far]} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set copy eco_clock_repeater_[incr clock_repeaters]
+  lassign [centroid $far] fx fy
+  set box [$driver getBBox]
+  set dbu [$block getDefUnits]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {($dx + $fx) / 2}]
+  set y [expr {($dy + $fy) / 2}]
+  insert_buffer -net $net_name -load_pins $far -buffer_cell $master \
+    -location [list $x $y] -buffer_name $copy
+  dict set clock_changed $net_name 1
+  note [format "clock net %s: %d far loads (%s) moved to the repeater %s (%s) at (%.2f, %.2f) um" \
+    $net_name [llength $far] [join [lmap pin $far {get_full_name $pin}] " "] $copy $master $x $y]
 }
 
 # slew misses on data nets
@@ -616,10 +631,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # setup and hold at every corner, ports included
-# Without pin swaps: a swap keeps the instance, so its nets kept their wires
-# on the swapped pins (run r11: the inputs of the NAND2x2 _130575_, shorts on
-# M1 that the route's first round left).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+# A pin swap keeps the instance, so its nets keep their wires on the swapped
+# pins (run r11: the inputs of the NAND2x2 _130575_, three shorts on M1 that
+# the route's first round left and its second mended).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 repair_hold $::env(ECO_HOLD_MARGIN_PS)
 
 # Only new and resized cells may move: every other cell is locked while they
