@@ -392,28 +392,30 @@ Cell count
 Size
 ----
 
-The block holds 92,302 standard cells after routing (fill, decap and taps
-aside), against the plan's estimate of about 50,000. Synthesis gives 78,012
-cells, 1.7 times the planned 45,000, and layout adds 14,290, which is 18% of
-the synthesized count against the tenth that the plan set aside. The figures
-by stage are those of run x1, whose synthesis and placement are run p1's.
+The block holds 93,330 standard cells after routing and the ECO stage
+(fill, decap and taps aside), against the plan's estimate of about 50,000.
+Synthesis gives 78,079 cells, 1.7 times the planned 45,000, and layout adds
+15,251, which is 20% of the synthesized count against the tenth that the
+plan set aside. The figures by stage are those of run r11 (release 1.1).
 
 =============== ========= ========= ============= ======================
 Stage           Cells     Added     Area (um2)    Run, commit
 =============== ========= ========= ============= ======================
-synthesis       78,012              10,653        x1 (p1), 61ff020
-placement       81,453    3,441     12,021        x1 (p1), 61ff020
-clock tree      91,995    10,542    13,450        x1, f3e2410
-global route    92,302    307       13,482        x1, f3e2410
-detailed route  92,302    0         13,481        x1, e435e38
+synthesis       78,079              10,659        r11, f57e6b5
+placement       80,621    2,542     11,973        r11, f57e6b5
+clock tree      92,397    11,776    13,361        r11, f57e6b5
+global route    93,288    891       13,468        r11, f57e6b5
+detailed route  93,288    0                       r11, f57e6b5
+ECO stage       93,330    42                      r11, 5e9e057
 =============== ========= ========= ============= ======================
 
-Placement adds 2,878 port buffers (BUFx2), repair buffers and the three
+Placement adds the port buffers (BUFx2), repair buffers and the three
 lockup latches of the scan chains. The clock-tree stage adds the clock
-buffers, 5,356 hold delay cells (about half of its cells), 1,070 tie cells
-and repair buffers. Global route adds 307 repair cells.
+buffers, the hold delay cells, 1,068 tie cells and repair buffers. Global
+route adds 891 repair cells.
 
-The synthesized cells are broken down by unit below (run u1). Run u1
+The synthesized cells are broken down by unit below (run u1, release 1.0's
+RTL; release 1.1 adds 67 cells, most of them in the hash rounds). Run u1
 synthesizes the RTL frozen at 9b5613a with the settings of the flow's
 synthesis, but keeps every instance as a module of its own. The boundaries
 stop optimization across instances, so its total of 87,840 cells is 12.6%

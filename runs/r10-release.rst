@@ -170,3 +170,143 @@ that also take up every signal and clock net with a pin on a cell within
 Before that change could run, the machine was replaced and r10's build
 folder was lost with it, so r10 has no finish, views or verdict. Run r11
 (below) builds release 1.1 again from an empty folder.
+
+Run r11
+-------
+
+Run r11 was built on the replacement machine (Debian 13.6, OpenROAD 26Q2,
+15 cores, 47 GB) in the clean clone ``/work/rel11``, with its build folder
+empty at the start (a link to a new folder under ``/var/cache``). ``make
+eco`` at f57e6b5 built every stage from synthesis to the ECO stage; the
+clone was then brought to each later commit by ``git pull``, and each
+``make eco`` redid only the ECO stage and its route, which the commits
+between change (their content signatures). The RTL is fbed538's.
+
+=============== ======== ========================================================
+Stage           Time     Figures
+=============== ======== ========================================================
+synthesis       42.7 s   78,079 standard cells and 24 macros, 10,659.4 um2
+floorplan       7.7 s    die 297.984 x 149.040 um, starting utilization 48.09%
+placement       759.3 s  80,621 cells, 11,973.3 um2; SS setup +0.3 ps
+tree            100.1 s
+clock tree      1,485 s  92,397 cells, 13,361.3 um2; SS setup +2.0 ps, hold
+                         +19.4 ps at SS after repair
+global route    807.0 s  no overflow, 28.12% of resources; SS setup +4.3 ps,
+                         hold +27.2 / +20.2 / +13.3 ps; 93,288 cells
+detailed route  1,938 s  0 violations after pass 5, 0 antenna violations,
+                         17.2 GB on 14 threads
+=============== ======== ========================================================
+
+Every figure of these stages equals run r10's, so the flow repeats on the
+replacement machine with its thread counts pinned.
+
+The ECO stage on r11's routed database, read on extracted wires before the
+change: SS setup +2.3 ps, hold +6.4 / +9.0 / -5.1 ps at SS / TT / FF, 12
+clock nets over 56 ps at TT, core skew 95.9 ps at SS. Its tries:
+
+================ ======================================================================
+Commit           Result
+================ ======================================================================
+fd6a7ef          54 instances changed; route round 1 left the 7 violations of r10,
+                 and rounds 2 (341 nets taken up) and 3 in round 1's session gave
+                 back the same 7; stopped in round 3
+trial t28        round 1 alone (7 violations, the report kept), then round 2 in a
+                 session of its own on round 1's database: 6 nets taken up, 0
+                 violations
+51513bb          rounds in sessions of their own: 7, then 0 violations (1,240 s);
+                 after it SS setup +4.2 ps, hold +10.7 / +12.1 / +3.8 ps, but 3 clock
+                 pins over 60 ps at TT, worst 117.3 ps at ``macro_clock_buffer_1/A``;
+                 the sign-off command was started and stopped
+ff395d9          a repeater for that macro clock buffer placed before the skew
+                 balance, setup repair without pin swaps: 2, then 0 violations; FF
+                 hold -11.8 ps and 2 clock pins at 65.2 ps
+5e9e057          the repeater after the skew balance, pin swaps kept: 46 instances new
+                 or resized, 16 SLVT twins, skew 73.0 ps at SS; route rounds 7, then
+                 0 violations (338 s and 1,269 s, 16.7 GB); after it SS setup +3.9 ps,
+                 hold +10.6 / +11.9 / -5.3 ps, 2 clock pins at 65.2 ps at TT
+================ ======================================================================
+
+The seven violations of round 1 were: three shorts and two minimum-area
+violations on M1 at the NAND2x2 ``_130575_``, whose inputs the setup repair
+had swapped while its nets kept their wires (a pin swap keeps the
+instance, which the ECO then counts as unchanged); a short on M2 between
+``clknet_leaf_5_clk`` and the kept wire of ``clknet_leaf_203_clk_regs``,
+where the resized ``clkbuf_leaf_5_clk`` was legalized three rows up onto
+that wire; and a short on M2 between the new hold buffer ``hold29824`` and
+the kept wire of ``net19622``. Each is mended by rerouting the two nets it
+names, which a round in a session of its own does.
+
+``clknet_leaf_1_clk`` drives three loads within 3 um of its buffer and
+``macro_clock_buffer_1``, 137 um west, which the tree stage hung on the tree
+after building it. The ECO takes that net for a net of the trunk, since one
+load is a buffer that drives a net, so it neither splits it nor moves
+its loads; sizing its driver left 117.3 ps at the far load, against
+sign-off's 60 ps for clock pins at the typical corner.
+
+``make signoff SIGNOFF_FLAGS=--record`` at 5e9e057 built the finish, the
+views and the own checks and ran the sign-off command in full:
+
+::
+
+  SIGNOFF FAIL rwe (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: synth_cells=78079 die_area_um2=44412 core_area_um2=43928 cell_area_um2=13473 wire_length_um=8.9391e+05 power_mw=208.51 period_ns=1 setup_slack_ns=0.003858 hold_slack_ns=-0.005293 timed_endpoints=63084
+
+The command took 2,130 s with 8 jobs. ``ir``: VDD 0.88% (6.15 mV), VSS
+1.05% (7.35 mV). ``drc`` 3 of 3 (on 90 of the die's 450 windows),
+``lvs`` 7 of 7, ``electrical`` 13 of 13, ``equiv``, ``rtl``, ``gatesim``,
+``routing`` and the rest pass. Its ``--record`` output was not committed:
+``runs/signoff.csv`` stays release 1.0's record.
+
+Its misses:
+
+* ``hold/func/FF`` and ``hold/shift/FF``: -5.3 ps,
+  ``u_lane0.u_path.read_pointer[0]/QN`` to
+  ``u_lane0.u_path.u_buffer.u_macro/raddr_in[0]``, 4 of 30,226 endpoints,
+  15.8 ps in all. That macro is clocked through ``macro_clock_buffer_1``,
+  which now hangs on the ECO's repeater. The ECO's hold repair timed the
+  repeater's two nets on estimated wires, and the macro's clock arrives
+  later on the routed ones. Release 1.0's worst FF hold was +4.9 ps.
+* ``clocks``, ``slew/func/TT`` and ``slew/shift/TT``: 65.2 ps at
+  ``u_lane0.u_sampler.s1_state[26]/CLK``, 2 of 14,249 clock pins over 60
+  ps. Their leaf ``clknet_leaf_18_u_lane0.u_sampler.stage_clock`` (33
+  loads, about 25 by 23 um) had 60.7 ps before the ECO and 57.7 ps after its
+  driver's SLVT swap; the ECO then sized the driver (BUFx8 to BUFx10, aiming
+  at 56 ps), which moved it a site and routed the net again, and the new
+  route gives 65.2 ps. 51513bb's report counted 3 clock pins over 60 ps,
+  the worst at ``macro_clock_buffer_1/A``; that the other two were these is
+  inferred from the same sizing there, not read.
+* own check ``backend-checks``: trunk share 94.39% of 7,573.7 um in 174
+  nets, at least 95%. The repeater's output net ``net29753`` has all of its
+  71.3 um on M2 to M4; without it the share is 95.29%. The estimate at
+  global route was 95.52% (173 nets, 867 pins).
+
+Own checks in the same make (``reports/own_checks.txt``): ``checks``,
+``backend-checks-bad``, ``eco-checks``, ``sim-checks``, ``sim-checks-bad``,
+``views-checks`` and ``views-checks-bad`` pass; ``backend-checks`` fails
+on the trunk share alone::
+
+  FAIL  clock trunk on M6 and M7: 94.39% of 7573.7 um of clock trunk wire (174 nets) on M6 and M7, at least 95% needed
+  pass  padded cells: 0 abutting pairs of padded cells, 0 padded cells closer than one site to another cell, 21439 padded cells
+  pass  reserved tracks: 0 shapes on a reserved track (none); 583 of 583 tracks held on M6; 1164 of 1164 tracks held on M7; 178152 shapes on M6 and M7 looked at
+  pass  SLVT share at final: 2.05% (1910 of 93330 cells, fill and taps aside), at most 28%
+  SS: core skew 73.0 ps over 14059 registers (u_lane0.u_column_capture.spare_data[35]/CLK 276.0 ps to u_core_control.seed[40]/CLK 349.0 ps), mean 322.9 ps
+  SS: macros -38.6 to -7.2 ps from the register mean (40 clock pins), spread with macros 73.0 ps
+  TT: core skew 58.8 ps over 14059 registers, mean 242.7 ps; macros -26.9 to -8.1 ps
+  FF: core skew 53.9 ps over 14059 registers, mean 197.9 ps; macros -23.5 to -8.7 ps
+  PASS scan-sim 16 chains, 14242 flops, 1051 shift cycles
+  PASS reset-sim 27 outputs defined and 20 payloads unknown only while their valid is low, 24 cycles after release (rtl, synthesized netlist)
+  PASS feedthrough-sim latency 2 cycles on all 576 bits (rtl, final netlist)
+  PASS loop-latency loop latency 6 cycles (bound 7)
+
+The sign-off command's bench on release 1.1 read 4,000 steps per 1,000
+cycles (cache off, latency 100), 3,969 with the cache at a low hit rate,
+and a loop latency of 6 cycles.
+
+Next, from these causes: the repeater's nets routed on the trunk layers
+(why the ECO's lift of trunk guides to M6 and M7 left the output net's
+guides below M6 is not traced), the hold repair run again on the
+repeater's routed wires, and a clock driver sized only when its slew after
+the SLVT swap is over the limit itself. Weaknesses noticed and left: the
+ECO takes a setup repair's pin swap for an unchanged instance, so the
+swapped nets keep their wires and only the route's second round mends
+them; the ECO's view of a new clock net has no extracted wire.

@@ -81,6 +81,14 @@ r9     6fcdfdd  signoff      +0.012     0.000     +0.005       0         0      
 r10    646310f  groute       +0.004     0.000     +0.013       0         not run   n/a          release 1.1 from an empty folder; 93,288 cells; worst path in hash round one
 r10    646310f  droute       n/a        n/a       n/a          0         0         n/a          clean, 1,955 s, 17.0 GB
 r10    646310f  eco          n/a        n/a       n/a          n/a       7         n/a          54 changes; 7 shorts and min-area left after 3 rounds; build lost with the machine
+r11    f57e6b5  groute       +0.004     0.000     +0.013       0         not run   13,468       release 1.1 on the replacement machine from an empty folder; equals r10
+r11    f57e6b5  droute       n/a        n/a       n/a          0         0         n/a          clean after pass 5, 1,938 s, 17.2 GB
+r11    fd6a7ef  eco          n/a        n/a       n/a          n/a       7         n/a          rounds 2 and 3 in round 1's session gave back the same 7; stopped
+t28    trial    eco trial    n/a        n/a       n/a          n/a       0         n/a          round 2 in a session of its own on round 1's database: 6 nets, 7 to 0
+r11    51513bb  eco          +0.004     0.000     +0.004       n/a       0         n/a          rounds 7, 0; 3 clock pins over 60 ps at TT (117.3 ps, macro_clock_buffer_1/A)
+r11    ff395d9  eco          +0.004     0.000     -0.012       n/a       0         n/a          repeater before the skew balance: FF hold -11.8 ps, clock pins 65.2 ps
+r11    5e9e057  eco          +0.004     0.000     -0.005       n/a       0         n/a          repeater after the balance: FF hold -5.3 ps, clock pins 65.2 ps, trunk 94.39%
+r11    5e9e057  signoff      +0.004     0.000     -0.005       0         0         n/a          FAIL: slack (FF hold -5.3 ps) and clocks (65.2 ps at TT); own trunk 94.39%; 26 passed
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
