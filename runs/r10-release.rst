@@ -302,10 +302,14 @@ The sign-off command's bench on release 1.1 read 4,000 steps per 1,000
 cycles (cache off, latency 100), 3,969 with the cache at a low hit rate,
 and a loop latency of 6 cycles.
 
-Next, from these causes: the repeater's nets routed on the trunk layers
-(why the ECO's lift of trunk guides to M6 and M7 left the output net's
-guides below M6 is not traced), the hold repair run again on the
-repeater's routed wires, and a clock driver sized only when its slew after
+The repeater's output net got no global route: the ECO makes its new
+cells before the global router starts tracking, and gives each net the
+router has not routed a guide over its pins on M1 to M4 (``eco.tcl``, 15
+such nets in this run). So its 68 um run on M2 and M4, which both lowers
+the trunk share and slows the macro's clock; the ECO's hold repair had
+timed that net on an estimate. Next, from these causes: the repeater made
+once the global router tracks (or its nets given guides on the trunk
+layers), the hold repair run again on the repeater's routed wires, and a clock driver sized only when its slew after
 the SLVT swap is over the limit itself. Weaknesses noticed and left: the
 ECO takes a setup repair's pin swap for an unchanged instance, so the
 swapped nets keep their wires and only the route's second round mends

@@ -184,8 +184,8 @@ its full length; sign-off's static drop analysis feeds each rail there.
 
 ## Release 1.1
 
-Release 1.1 is commit 5e9e057 as built by run r11 (`runs/r10-release.rst`,
-section Run r11): one build folder, empty at the start, in a clean clone of
+Release 1.1's layout so far is commit 5e9e057 as built by run r11
+(`runs/r10-release.rst`, section Run r11): one build folder, empty at the start, in a clean clone of
 the repository on the replacement machine; `make eco` at f57e6b5 built
 synthesis to the ECO stage, later commits changed only the ECO stage's and
 its route's files, and `make signoff SIGNOFF_FLAGS=--record` at 5e9e057
@@ -201,7 +201,9 @@ figures are in its run record.
 
 Views as r11 built them in `build/rwe/views/` (SHA-256). The GDS and SPEF
 files carry the date of their writing (the GDS in its library and structure
-records, the SPEF in `*DATE`), so a rebuild gives other sums for them; the LEF abstract, the netlist, the scan chain description, the SDC and the Liberty files carry no date. The LEF abstract equals release 1.0's.
+records, the SPEF in `*DATE`), so a rebuild gives other sums for them; the
+LEF abstract, the netlist, the scan chain description, the SDC and the
+Liberty files carry no date. The LEF abstract equals release 1.0's.
 
     325e9c760586bd644cacb2f55f2791e75f7881da997cd9c0e05d42d1e5476067  rwe.gds
     a1aeb9b8be3be5d71426d21775d7696e9796567aad4359a5a3a5da9b6bf9855e  rwe.lef
@@ -255,7 +257,8 @@ no padded cells abutting, no shape on a reserved track); the core skew
 (70.7 ps at SS) and the macro window; the SLVT share; the static IR drop;
 the feedthrough's two cycles, the loop latency, the scan shift through all
 16 chains and the four-state reset (`sim-checks`); the LEF abstract's own
-check (`views-checks`). Open in 1.0: nothing in `signoff/pending`; the
+check (`views-checks`). Open in 1.0: nothing (`signoff/pending` held no
+row at r9); the
 estimates that the integration notes list (section What rests on
 estimates) stand.
 
@@ -285,11 +288,15 @@ ECO stage's last changes (`runs/r10-release.rst`, section Run r11):
   under the 60 ps limit but over the ECO's 56 ps aim), and the net's new
   route is slower than the old.
 - Trunk share 94.39% (`backend-checks`): the repeater's output net has its
-  71.3 um on M2 to M4.
+  71.3 um on M2 to M4. The ECO makes the repeater before the global router
+  starts tracking, so the net gets no global route, only a guide over its
+  pins on M1 to M4; the same long run on thin metal slows the macro's
+  clock.
 
-Next: route the repeater's nets on the trunk layers, time the ECO's hold
-repair on the repeater's routed wires, and size a clock driver only when
-its slew after the SLVT swap is over the limit itself.
+Next: make the repeater once the global router tracks, so that its nets
+get trunk-layer guides, time the ECO's hold repair on its routed wires, and
+size a clock driver only when its slew after the SLVT swap is over the
+limit itself.
 
 Recorded against the specification's estimate, not a miss of a limit:
 
