@@ -306,7 +306,7 @@ The repeater's output net got no global route: the ECO makes its new
 cells before the global router starts tracking, and gives each net the
 router has not routed a guide over its pins on M1 to M4 (``eco.tcl``, 15
 such nets in this run). So its 68 um run on M2 and M4, which both lowers
-the trunk share and slows the macro's clock; the ECO's hold repair had
+the trunk share and, by inference not yet measured, makes the macro's clock late; the ECO's hold repair had
 timed that net on an estimate. Next, from these causes: the repeater made
 once the global router tracks (or its nets given guides on the trunk
 layers), the hold repair run again on the repeater's routed wires, and a clock driver sized only when its slew after

@@ -290,8 +290,8 @@ ECO stage's last changes (`runs/r10-release.rst`, section Run r11):
 - Trunk share 94.39% (`backend-checks`): the repeater's output net has its
   71.3 um on M2 to M4. The ECO makes the repeater before the global router
   starts tracking, so the net gets no global route, only a guide over its
-  pins on M1 to M4; the same long run on thin metal slows the macro's
-  clock.
+  pins on M1 to M4; the same long run on thin metal, by inference not yet
+  measured, makes the macro's clock late.
 
 Next: make the repeater once the global router tracks, so that its nets
 get trunk-layer guides, time the ECO's hold repair on its routed wires, and
