@@ -14,7 +14,7 @@ PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS
 cts: $(B)/8_cts.odb
 groute: $(B)/9_groute.odb
 route: $(B)/9_route.odb
-eco: $(B)/10_eco.odb $(B)/reports/eco_after.txt
+eco: $(B)/11_eco.odb $(B)/reports/eco_after.txt $(E2)/reports/eco_after.txt
 finish: $(B)/final.odb
 
 # clock tree, in two sessions: the tree builder (tree.tcl), then the
@@ -64,8 +64,44 @@ $(B)/10_eco.odb: $(B)/sig/eco_route
 $(B)/reports/eco_after.txt: $(B)/10_eco.odb $(call stamp,$(BACKEND) $(SCRIPTS)/eco_report.tcl $(SCRIPTS)/clock_slew.tcl $(SDC_FUNC))
 	$(call run,eco_report,$(OPENROAD) $(SCRIPTS)/eco_report.tcl)
 
+# second pass of the ECO, on the first pass's routed database
+# The first pass times the nets that it makes without wires: on run r11 its
+# hold repair read the macro clock through the new repeater about 12 ps
+# early and left FF hold at -5.3 ps on lane 0's path buffer. The second pass
+# runs the same scripts in $(E2), whose 9_route.odb is the first pass's
+# 10_eco.odb and whose route_drc.rpt is the first pass's last routing report,
+# so that every repair is timed on extracted wires; its 10_eco.odb becomes
+# 11_eco.odb. Its logs are eco2_* under $(B)/logs and its reports lie under
+# $(E2)/reports.
+E2 := $(B)/eco2
+$(E2)/9_route.odb: $(B)/10_eco.odb
+	@mkdir -p $(E2)/reports $(E2)/logs
+	cp "$$(ls $(B)/reports/eco_drc_round*.rpt | sort -V | tail -n 1)" $(E2)/reports/route_drc.rpt
+	cp $< $@.new && mv $@.new $@
+
+$(E2)/9_route.spef: $(E2)/9_route.odb $(call stamp,$(COMMON) $(SCRIPTS)/eco_extract.tcl)
+	$(call run,eco2_extract,env BUILD_DIR=$(E2) $(OPENROAD) $(SCRIPTS)/eco_extract.tcl)
+
+$(E2)/sig/eco: $(E2)/9_route.odb $(E2)/9_route.spef $(BACKEND) $(SCRIPTS)/eco.tcl $(SCRIPTS)/trunk_guides.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/clock_skew.tcl $(SDC_FUNC) FORCE
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS GRT_% DRT_% ECO_%)
+
+$(E2)/10_eco_place.odb: $(E2)/sig/eco
+	$(call run,eco2,env BUILD_DIR=$(E2) $(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+$(E2)/sig/eco_route: $(E2)/10_eco_place.odb $(COMMON) $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_route.sh FORCE
+	$(call sign,$(BACKEND_VARS) CTS_TRUNK_LAYERS DRT_% ECO_ROUTE_TRIES ECO_ROUTE_ROUNDS ECO_ROUTE_WIDE_ROUNDS ECO_ROUTE_WINDOW_UM)
+
+$(E2)/10_eco.odb: $(E2)/sig/eco_route
+	$(call run,eco2_route,env BUILD_DIR=$(E2) bash $(SCRIPTS)/eco_route.sh)
+
+$(E2)/reports/eco_after.txt: $(E2)/10_eco.odb $(call stamp,$(BACKEND) $(SCRIPTS)/eco_report.tcl $(SCRIPTS)/clock_slew.tcl $(SDC_FUNC))
+	$(call run,eco2_report,env BUILD_DIR=$(E2) $(OPENROAD) $(SCRIPTS)/eco_report.tcl)
+
+$(B)/11_eco.odb: $(E2)/10_eco.odb
+	cp $< $@.new && mv $@.new $@
+
 # fill, database, GDS and picture
-$(B)/sig/finish: $(B)/10_eco.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream.py FORCE
+$(B)/sig/finish: $(B)/11_eco.odb $(COMMON) $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream.py FORCE
 	$(call sign,FINISH_% SYNTH_MACROS $(COMMON_VARS))
 
 $(B)/final.odb $(B)/final.def $(B)/final.gds $(B)/final.png &: $(B)/sig/finish
@@ -110,8 +146,11 @@ cts-checks: $(B)/reports/8_cts_rules.json $(foreach corner,$(STA_CORNERS),$(B)/r
 
 # the ECO stage routed its nets without violation and was timed at every
 # corner (it fails when the stage fell back to the routed database)
-eco-checks: $(B)/reports/eco_after.txt
-	python3 $(CHECKS)/eco.py $(BACKEND_SETTINGS) -- $(B)/reports
+eco-checks: $(B)/reports/eco_after.txt $(E2)/reports/eco_after.txt
+	@status=0; \
+	echo "first pass:"; python3 $(CHECKS)/eco.py $(BACKEND_SETTINGS) -- $(B)/reports || status=1; \
+	echo "second pass:"; python3 $(CHECKS)/eco.py $(BACKEND_SETTINGS) -- $(E2)/reports || status=1; \
+	exit $$status
 
 # every check must fail on a copy of its input with one fault put in
 backend-checks-bad: $(B)/reports/final_rules.json $(foreach corner,$(STA_CORNERS),$(B)/reports/final_latencies_$(corner).txt) \
@@ -146,7 +185,7 @@ own-checks: views
 	  if $(MAKE) --no-print-directory $$target >$(B)/logs/own_$$target.log 2>&1; \
 	  then echo "$$target pass"; else echo "$$target fail"; fi | tee -a $(B)/reports/own_checks.txt; done
 
-signoff: $(B)/final.odb $(B)/reports/eco_after.txt
+signoff: $(B)/final.odb $(B)/reports/eco_after.txt $(E2)/reports/eco_after.txt
 	@$(MAKE) --no-print-directory own-checks >$(B)/logs/own_all.log 2>&1 & own=$$!; \
 	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; \

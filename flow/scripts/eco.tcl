@@ -402,10 +402,17 @@ foreach net_name [dict keys $clock_nets] {
       $net_name [dict get $clock_nets $net_name] [[$driver getInst] getName] $master $twin]
   }
 }
-if {$flavour_swaps} {
-  set clock_nets [clock_slew_nets $clock_slew_corner $clock_limit]
-  note "clock nets with a load over $clock_limit ps of slew at $clock_slew_corner after $flavour_swaps drivers became SLVT: [dict size $clock_nets]"
-}
+# A net that the swap brought within the limit less clock_keep_margin_ps
+# keeps its driver and its wires. Extraction here gives sign-off's clock
+# slews (run r11: 65.2 ps at u_lane0.u_sampler.s1_state[26]/CLK in both),
+# while a sized driver's net is routed again: on run r11 the ECO sized
+# clkbuf_leaf_18_u_lane0.u_sampler.stage_clock at 57.7 ps after its swap,
+# and the new route gave 65.2 ps.
+# This holds for a net whose driver was SLVT already, as in the second pass.
+set clock_keep_margin_ps 0.5
+set clock_after_swap [expr {$clock_slew_limit_ps - $clock_keep_margin_ps}]
+set clock_nets [clock_slew_nets $clock_slew_corner $clock_after_swap]
+note "clock nets with a load over $clock_after_swap ps of slew at $clock_slew_corner after $flavour_swaps drivers became SLVT: [dict size $clock_nets]"
 # centre of the given STA pins, in um
 proc centroid {pins} {
   set sum_x 0
@@ -520,30 +527,53 @@ foreach corner [lrange $corners 1 end] {
 # drove three loads within 3 um of its buffer and the macro clock buffer
 # macro_clock_buffer_1 137 um away, which had 117.3 ps at TT after its driver
 # was sized. A copy of the driver, placed halfway to the far loads, takes
-# them. It comes after the skew balance: placed before it, its unextracted
-# wires showed that macro 65 ps ahead of the register mean, the balance chose
-# other drivers, and FF hold fell to -11.8 ps (ff395d9).
-foreach net_name $clock_trunk_sized {
-  set net [$block findNet $net_name]
-  set driver [[$net getFirstOutput] getInst]
-  set far [far_clock_loads $net $driver]
-  if {![llength $far]} {
-    continue
+# them. It is made once the global router tracks changes, so that its output
+# net gets a global route on the trunk layers: on run r11, made before, that
+# net had only a guide over its pins on M1 to M4, and its 71.3 um on M2 and
+# M4 took the trunk share to 94.39%. The skew balance and the repairs above
+# time the net as it was; the second pass of this stage (backend.mk) times
+# the repeater on its routed wires. Placed before the skew balance, its
+# unextracted wires showed the macro 65 ps ahead of the register mean and
+# FF hold fell to -11.8 ps (ff395d9); placed after it but before the hold
+# repair, the repair timed its nets without wires and left FF hold at -5.3 ps
+# on the macro's address inputs (run r11).
+proc make_clock_repeaters {} {
+  set block [ord::get_db_block]
+  set made {}
+  foreach net_name $::clock_trunk_sized {
+    set net [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set far [far_clock_loads $net $driver]
+    if {![llength $far]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set index [incr ::clock_repeaters]
+    set copy eco_clock_repeater_$index
+    lassign [centroid $far] fx fy
+    set box [$driver getBBox]
+    set dbu [$block getDefUnits]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {($dx + $fx) / 2}]
+    set y [expr {($dy + $fy) / 2}]
+    insert_buffer -net $net_name -load_pins $far -buffer_cell $master \
+      -location [list $x $y] -buffer_name $copy -net_name eco_clock_repeater_net_$index
+    # insert_buffer appends a number to the names given (run r11:
+    # eco_clock_repeater_129801), so the repeater is found as the new driver
+    # of a far load.
+    set output [[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput]
+    if {$output eq "NULL" || [dict exists $::before [[$output getInst] getName]]} {
+      error "no repeater drives [get_full_name [lindex $far 0]] after insert_buffer"
+    }
+    set inst [$output getInst]
+    [[$inst getFirstOutput] getNet] setSigType CLOCK
+    lappend made [$inst getName]
+    note [format "clock net %s: %d far loads (%s) moved to the repeater %s (%s) at (%.2f, %.2f) um, output net %s" \
+      $net_name [llength $far] [join [lmap pin $far {get_full_name $pin}] " "] [$inst getName] $master $x $y \
+      [[[$inst getFirstOutput] getNet] getName]]
   }
-  set master [[$driver getMaster] getName]
-  set copy eco_clock_repeater_[incr clock_repeaters]
-  lassign [centroid $far] fx fy
-  set box [$driver getBBox]
-  set dbu [$block getDefUnits]
-  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set x [expr {($dx + $fx) / 2}]
-  set y [expr {($dy + $fy) / 2}]
-  insert_buffer -net $net_name -load_pins $far -buffer_cell $master \
-    -location [list $x $y] -buffer_name $copy
-  dict set clock_changed $net_name 1
-  note [format "clock net %s: %d far loads (%s) moved to the repeater %s (%s) at (%.2f, %.2f) um" \
-    $net_name [llength $far] [join [lmap pin $far {get_full_name $pin}] " "] $copy $master $x $y]
+  return $made
 }
 
 # slew misses on data nets
@@ -659,6 +689,9 @@ foreach inst [$block getInsts] {
 # tracking here, and each changed instance is placed again where it stands,
 # so that the router takes its nets as changed.
 global_route -start_incremental
+foreach name [make_clock_repeaters] {
+  dict set changed $name 1
+}
 foreach name [dict keys $changed] {
   set inst [$block findInst $name]
   $inst setLocation {*}[$inst getLocation]

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/10_eco.odb
+# the second ECO pass's routed database (backend.mk)
+read_db $build/11_eco.odb
 
 # fill
 filler_placement $::env(FINISH_FILL_CELLS)
