@@ -58,6 +58,14 @@ ECO_HOLD_MARGIN_PS := 5
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
 # loads of a wire-held net over this share of their slew limit go to a buffer
 ECO_SLEW_TARGET_PCT := 90
+# the repeater that the ECO puts on a clock trunk net whose far loads are
+# macro clock buffers (eco.tcl). On trial t29's first pass a copy of the
+# driver (BUFx10, SLVT) on its M6 and M7 route put lane 0's path buffer
+# macro 47.7 ps ahead of the register mean at SS, outside the window of
+# CTS_MACRO_LEAD_PS; timed on the same wires, BUFx10 in LVT gave 41.1 ps,
+# BUFx6f 43.0 ps and BUFx4 24.4 ps, with 30.8 ps of slew at TT at the macro
+# clock buffer's input
+ECO_CLOCK_REPEATER := BUFx4_ASAP7_75t_L
 # core skew on the extracted wires, balanced by SLVT twins of clock drivers
 # (clock_skew.tcl): run r7 signed off at 89.6 ps at SS, against at most
 # CTS_SKEW_MAX_PS. The ECO aims 6 ps under the limit, for the nets that it

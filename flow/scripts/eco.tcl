@@ -526,8 +526,8 @@ foreach corner [lrange $corners 1 end] {
 # stand near its driver, is held up by its wire: on run r11 clknet_leaf_1_clk
 # drove three loads within 3 um of its buffer and the macro clock buffer
 # macro_clock_buffer_1 137 um away, which had 117.3 ps at TT after its driver
-# was sized. A copy of the driver, placed halfway to the far loads, takes
-# them. It is made once the global router tracks changes, so that its output
+# was sized. A repeater (ECO_CLOCK_REPEATER), placed halfway to the far
+# loads, takes them. It is made once the global router tracks changes, so that its output
 # net gets a global route on the trunk layers: on run r11, made before, that
 # net had only a guide over its pins on M1 to M4, and its 71.3 um on M2 and
 # M4 took the trunk share to 94.39%. The skew balance and the repairs above
@@ -547,7 +547,7 @@ proc make_clock_repeaters {} {
     if {![llength $far]} {
       continue
     }
-    set master [[$driver getMaster] getName]
+    set master $::env(ECO_CLOCK_REPEATER)
     set index [incr ::clock_repeaters]
     set copy eco_clock_repeater_$index
     lassign [centroid $far] fx fy
