@@ -6,6 +6,8 @@ BACKEND := $(COMMON) $(SCRIPTS)/corners.tcl
 BACKEND_VARS := STA_% SYNTH_MACROS FLOOR_PAD_SITES ROUTE_% $(COMMON_VARS)
 BACKEND_SETTINGS := flow/settings.mk flow/backend_settings.mk
 VIEWS := $(B)/views
+# build folder of the ECO's second pass (see below)
+E2 := $(B)/eco2
 FIRST_CORNER := $(firstword $(STA_CORNERS))
 PYTHON_OPENROAD := openroad -python -no_init -no_splash -exit -threads $(THREADS)
 
@@ -73,7 +75,6 @@ $(B)/reports/eco_after.txt: $(B)/10_eco.odb $(call stamp,$(BACKEND) $(SCRIPTS)/e
 # so that every repair is timed on extracted wires; its 10_eco.odb becomes
 # 11_eco.odb. Its logs are eco2_* under $(B)/logs and its reports lie under
 # $(E2)/reports.
-E2 := $(B)/eco2
 $(E2)/9_route.odb: $(B)/10_eco.odb
 	@mkdir -p $(E2)/reports $(E2)/logs
 	cp "$$(ls $(B)/reports/eco_drc_round*.rpt | sort -V | tail -n 1)" $(E2)/reports/route_drc.rpt
