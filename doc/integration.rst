@@ -12,7 +12,7 @@ and the supply pins are on M9.
 
 Coordinates below are in um from the block's origin, in orientation R0, and
 give pin centres. They were read from the abstract of run r9 (release 1.0);
-run r11's abstract (release 1.1) is the same file (SHA-256 in the README), and they follow
+run r12's abstract (release 1.1) is the same file (SHA-256 in the README), and they follow
 from ``flow/scripts/pins.tcl`` and ``flow/settings.mk``, so a later run with
 the same netlist, floorplan and pin settings places the pins at the same
 points.
@@ -126,14 +126,14 @@ control registers to the core tree's insertion delay as the clock tree stage
 builds it. The ECO stage on the routed database then gives some drivers of
 the ``clk`` tree their faster SLVT twins, to hold the core skew within
 80 ps, so the ``clk`` registers arrive earlier than the tree stage planned:
-by about 17 ps at SS. In run r11 (release 1.1) the registers' mean clock
+by about 17 ps at SS. In run r12 (release 1.1) the registers' mean clock
 arrival on the final database was:
 
 ========= ============================ ================================ ============
 Corner    ``clk``, 14,059 registers    ``axil_clk``, 190 registers      Difference
 ========= ============================ ================================ ============
-SS        322.9 ps                     345.7 ps                         +22.8 ps
-TT        242.7 ps                     251.7 ps                         +9.0 ps
+SS        323.2 ps                     345.7 ps                         +22.5 ps
+TT        242.8 ps                     251.7 ps                         +8.9 ps
 FF        197.9 ps                     197.6 ps                         -0.3 ps
 ========= ============================ ================================ ============
 
@@ -225,11 +225,11 @@ The static drop from the chip's supply to any cell must stay within 2% of
 the 0.70 V supply on each rail. The share of that budget that the block's own
 grid takes is analysed with each rail fed over its M9 pins.
 
-Measured by the sign-off in run r11 (release 1.1): VDD 0.88% (6.15 mV),
-VSS 1.05% (7.35 mV). The chip's grid up to the M9 pins keeps the rest of the
+Measured by the sign-off in run r12 (release 1.1): VDD 0.88% (6.15 mV),
+VSS 1.05% (7.36 mV). The chip's grid up to the M9 pins keeps the rest of the
 2%, about 1.12% (7.8 mV) on VDD and 0.95% on VSS.
 
-The power of run r11 on the bench's workload at 1.0 GHz was 208.51 mW at TT,
+The power of run r12 on the bench's workload at 1.0 GHz was 208.50 mW at TT,
 about 0.30 A per copy.
 
 Routing over the block
@@ -250,7 +250,7 @@ M7      vertical    0.256 um  x = 0.016 + 0.256 x k        1,164    0.032 um
 ======= =========== ========= ============================ ======== =========
 
 Each reserved track spans the full outline. On the final database of run
-r11, no shape of the block lay on any of them (178,152 shapes on M6 and M7
+r12, no shape of the block lay on any of them (178,144 shapes on M6 and M7
 read by the own check ``backend-checks``). The other tracks of M6 and M7
 carry the feedthrough, the clock trunk and the grid's via stacks.
 
@@ -277,12 +277,12 @@ shift clock. The clock gates take ``scan_en`` as their test enable.
 ``test_mode`` holds the synchronized resets inactive while the chains shift.
 No capture mode is constrained apart from ``func``.
 
-In run r11 (release 1.1) the chains held 890 or 891 flops each, 14,242 in
+In runs r11 and r12 (release 1.1) the chains held 890 or 891 flops each, 14,242 in
 all, with three lockup latches (chains 10, 11 and 15 end in 118, 57 and 13
 ``axil_clk`` flops); ``rwe_chains.txt`` gives each chain's flops in order.
-``scan-sim`` shifted a pattern through every chain of r11's final netlist
+``scan-sim`` shifted a pattern through every chain of r12's final netlist
 with the expected length and polarity: 16 chains, 1,051 shift cycles
-(``runs/r10-release.rst``, section Run r11).
+(``runs/r10-release.rst``, section Run r12).
 
 Views
 -----

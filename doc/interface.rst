@@ -673,7 +673,7 @@ must therefore be left with both reset pins held low, and the resets then
 released as at power-up.
 
 Scan insertion is done in the flow, so ``scan_out`` is tied low in the RTL and
-scan can only be simulated on a netlist. The netlist of run r11 (release
+scan can only be simulated on a netlist. The netlist of run r12 (release
 1.1) has 16 chains of 890 or 891 flops, chain k running from ``scan_in[k]``
 to ``scan_out[k]``. Chains 10, 11 and 15 end with 118, 57 and 13
 ``axil_clk`` flops behind one lockup latch each. Each flop takes its scan input from the inverted output of

@@ -392,11 +392,11 @@ Cell count
 Size
 ----
 
-The block holds 93,330 standard cells after routing and the ECO stage
+The block holds 93,328 standard cells after routing and the ECO stage
 (fill, decap and taps aside), against the plan's estimate of about 50,000.
 Synthesis gives 78,079 cells, 1.7 times the planned 45,000, and layout adds
-15,251, which is 20% of the synthesized count against the tenth that the
-plan set aside. The figures by stage are those of run r11 (release 1.1).
+15,249, which is 20% of the synthesized count against the tenth that the
+plan set aside. The figures by stage are those of runs r11 and r12 (release 1.1).
 
 =============== ========= ========= ============= ======================
 Stage           Cells     Added     Area (um2)    Run, commit
@@ -406,7 +406,7 @@ placement       80,621    2,542     11,973        r11, f57e6b5
 clock tree      92,397    11,776    13,361        r11, f57e6b5
 global route    93,288    891       13,468        r11, f57e6b5
 detailed route  93,288    0                       r11, f57e6b5
-ECO stage       93,330    42                      r11, 5e9e057
+ECO stage       93,328    40                      r12, 43777a8
 =============== ========= ========= ============= ======================
 
 Placement adds the port buffers (BUFx2), repair buffers and the three

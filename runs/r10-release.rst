@@ -264,8 +264,13 @@ Its misses:
   ``u_lane0.u_path.u_buffer.u_macro/raddr_in[0]``, 4 of 30,226 endpoints,
   15.8 ps in all. That macro is clocked through ``macro_clock_buffer_1``,
   which now hangs on the ECO's repeater. The ECO's hold repair timed the
-  repeater's two nets on estimated wires, and the macro's clock arrives
-  later on the routed ones. Release 1.0's worst FF hold was +4.9 ps.
+  repeater's two nets without wires and ended with every hold endpoint at
+  +5.19 ps or more. Timed later on the extracted wires (at FF, run r12's
+  diagnosis below), the macro's clock arrived at 182.1 ps after the ECO
+  against 195.1 ps before it, so the repeater made it earlier, not later;
+  the path from ``read_pointer[0]`` arrived at 234.8 ps against 251.4 ps
+  before the ECO, and why its data path became 16.6 ps faster was not
+  traced. Release 1.0's worst FF hold was +4.9 ps.
 * ``clocks``, ``slew/func/TT`` and ``slew/shift/TT``: 65.2 ps at
   ``u_lane0.u_sampler.s1_state[26]/CLK``, 2 of 14,249 clock pins over 60
   ps. Their leaf ``clknet_leaf_18_u_lane0.u_sampler.stage_clock`` (33
@@ -305,12 +310,139 @@ and a loop latency of 6 cycles.
 The repeater's output net got no global route: the ECO makes its new
 cells before the global router starts tracking, and gives each net the
 router has not routed a guide over its pins on M1 to M4 (``eco.tcl``, 15
-such nets in this run). So its 68 um run on M2 and M4, which both lowers
-the trunk share and, by inference not yet measured, makes the macro's clock late; the ECO's hold repair had
-timed that net on an estimate. Next, from these causes: the repeater made
-once the global router tracks (or its nets given guides on the trunk
-layers), the hold repair run again on the repeater's routed wires, and a clock driver sized only when its slew after
-the SLVT swap is over the limit itself. Weaknesses noticed and left: the
+such nets in this run). So its 68 um run on M2 and M4 lowers the trunk
+share. The ECO's hold repair had timed that net on no wire at all. Weaknesses noticed and left: the
 ECO takes a setup repair's pin swap for an unchanged instance, so the
 swapped nets keep their wires and only the route's second round mends
 them; the ECO's view of a new clock net has no extracted wire.
+
+Run r12
+-------
+
+Run r12 is run r11's layout with the ECO stage in two passes. Its build
+folder is a copy of r11's, in the clean clone ``/work/t30``: every stage up
+to the detailed route was found up to date by its content signature, so its
+routed database is r11's. ``make eco`` at 8a4e7d7 redid the ECO stage's
+first pass and its route and ran the second pass; the sign-off at 41c0933
+(whose only change against 8a4e7d7 is the order of two definitions in
+``flow/backend.mk``) and again at 43777a8 (``signoff/pending`` emptied)
+built the finish, the views and the own checks.
+
+Changes against r11's ECO stage (3776be3, 8a4e7d7):
+
+* A second pass of the same scripts runs on the first pass's routed
+  database in ``build/rwe/eco2``, so that its repairs are timed on
+  extracted wires; its routed database (``11_eco.odb``) goes to the
+  finish, and ``eco-checks`` judges both passes.
+* The clock repeater is made once the global router tracks changes, and
+  its output net is marked as a clock net, so that the net gets a global
+  route, which the trunk guides then lift to M6 and M7.
+* The repeater is an LVT BUFx4 (``ECO_CLOCK_REPEATER``), not a copy of its
+  driver (trial t29 below).
+* A clock net within 0.5 ps of the 60 ps limit after its driver's SLVT swap
+  keeps its driver and its wires.
+
+Diagnosis of r11's hold miss, timed at FF on extracted wires in sessions of
+their own (r11's ``9_route.odb`` with its SPEF, and r11's ``10_eco.odb``
+with sign-off's FF SPEF): before the ECO the worst hold path was
+``u_lane0.u_path.read_pointer[3]`` to the same macro, -5.07 ps, with the
+macro's clock pin at 195.1 ps, late behind the 137 um wire of
+``clknet_leaf_1_clk``; after r11's ECO the macro's clock arrived at 182.1
+ps. The ECO's hold repair, which had timed the repeater's nets without
+wires, reported every hold endpoint at +5.19 ps or more.
+
+Trial t29 at 3776be3, in another copy of r11's build folder, with the
+repeater a copy of its driver (BUFx10, SLVT):
+
+================ ======================================================================
+Step             Result
+================ ======================================================================
+first pass       40 instances new or resized (39 cells more, 29 hold buffers), 20
+                 SLVT twins keeping their wires, core skew 98.0 to 73.0 ps at SS in 7
+                 swaps; 356 s; the repeater's output net got a global route, and 12
+                 runs (66.7 um) of it were lifted to M6 and M7
+its route        6, then 0 violations (1,491 s, 16.7 GB); after it SS setup +5.8 ps,
+                 hold +11.2 / +11.9 / +3.9 ps, 0 of 15,159 clock pins over 60 ps at
+                 TT (worst 59.1 ps, ``u_lane3.u_sampler.u_multiply.sum[35]/CLK``)
+second pass      extraction 43 s; 1 hold buffer (296 s); 2 nets routed, 0
+                 violations (758 s); after it hold +11.2 / +12.1 / +5.6 ps
+macro window     the repeater on M6 and M7 put lane 0's path buffer macro 47.7 ps
+                 ahead of the register mean at SS, outside the 40 ps window of
+                 ``backend-checks``
+================ ======================================================================
+
+With the repeater swapped in place on t29's first-pass wires (one session,
+SS, TT and FF), that macro stood 41.1 ps ahead with an LVT BUFx10, 43.0 ps
+with an LVT BUFx6f and 24.4 ps with an LVT BUFx4 (the earliest macro is
+then another, 38.9 ps ahead, as before the ECO), and the slew at
+``macro_clock_buffer_1/A`` at TT was 30.8 ps with the BUFx4. 8a4e7d7 makes
+the repeater an LVT BUFx4.
+
+Run r12's ECO stage:
+
+================ ======== ========================================================
+Step             Time     Figures
+================ ======== ========================================================
+first pass       394 s    as t29's, with the LVT BUFx4 repeater
+                          ``eco_clock_repeater_129830``; 40 instances new or
+                          resized, 20 SLVT twins, 29 hold buffers
+its route        1,470 s  6, then 0 violations (round 2 on 4 nets), 16.7 GB; after
+                          it SS setup +5.8 ps, hold +11.2 / +11.7 / +3.7 ps, 0 clock
+                          pins over 60 ps at TT (worst 59.1 ps)
+second pass      51 s,    read: SS setup +5.8 ps, hold +3.7 ps at FF, 5 clock nets
+                 295 s    over 56 ps and none over 59.5 ps at TT, core skew 73.0 ps
+                          at SS, macros -38.9 to -7.5 ps; 1 hold buffer
+its route        783 s    2 nets, 0 violations
+report           252 s    SS setup +5.8 ps, hold +11.2 / +12.1 / +5.4 ps; 0 of
+                          15,159 clock pins over 60 ps at TT (worst 59.1 ps); 0
+                          pins over their slew limit
+================ ======== ========================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` at 41c0933 built the finish, the
+views and the own checks and ran the sign-off command in full (2,879 s for
+its last items). Every own check passed, and so did every item of the
+command but two: ``slack`` and ``clocks`` failed only on their pending rows
+(``nothing fails under the pending row ...: remove the row``) for
+``hold/func/FF``, ``hold/shift/FF``, ``slew/func/TT`` and
+``slew/shift/TT``. 43777a8 emptied ``signoff/pending``, and ``make signoff
+SIGNOFF_FLAGS=--record`` at 43777a8 found every stage up to date and ran
+the command again (2,757 s for the whole make, with the own checks beside it)::
+
+  SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=78079 die_area_um2=44412 core_area_um2=43928 cell_area_um2=13473 wire_length_um=8.9397e+05 power_mw=208.5 period_ns=1 setup_slack_ns=0.005836 hold_slack_ns=0.005447 timed_endpoints=63084 exceptions=12 excepted_endpoints=8 max_delays_ns=13
+
+``slack`` 36 of 36: setup +5.8 ps at SS (``u_core_reset_sync.synchronized``
+to ``u_counters.steps[81]``), +136.2 ps at TT, +199.7 ps at FF; hold +9.3,
++11.8 and +5.4 ps (FF: ``u_packer.skid_data[116]`` to the scan input of
+``u_lane1.u_sampler.s5_hash[21]``); ``shift`` setup +4.81 ns. ``ir``: VDD
+0.88% (6.15 mV), VSS 1.05% (7.36 mV). ``bench`` 16 of 16: 4,000 steps per
+1,000 cycles with the cache off at latency 100, 3,969 with the cache at a
+low hit rate, loop latency 6 cycles. ``drc`` 3 of 3 (90 of 450 windows),
+``lvs`` 7 of 7, ``electrical`` 13 of 13, ``clocks`` 18 of 18, ``gatesim``
+24 of 24. ``runs/signoff.csv`` is this run's record.
+
+Own checks (``reports/own_checks.txt``: all eight targets pass)::
+
+  pass  clock trunk on M6 and M7: 95.44% of 7565.8 um of clock trunk wire (174 nets) on M6 and M7, at least 95% needed
+  pass  padded cells: 0 abutting pairs of padded cells, 0 padded cells closer than one site to another cell, 21439 padded cells
+  pass  reserved tracks: 0 shapes on a reserved track (none); 583 of 583 tracks held on M6; 1164 of 1164 tracks held on M7; 178144 shapes on M6 and M7 looked at
+  pass  SLVT share at final: 2.04% (1908 of 93328 cells, fill and taps aside), at most 28%
+  SS: core skew 73.0 ps over 14059 registers (u_lane0.u_column_capture.spare_data[35]/CLK 276.0 ps to u_core_control.seed[40]/CLK 349.0 ps), mean 323.2 ps
+  SS: macros -38.9 to -7.5 ps from the register mean (40 clock pins), spread with macros 73.0 ps
+  TT: core skew 56.8 ps over 14059 registers, mean 242.8 ps; macros -27.0 to -8.2 ps
+  FF: core skew 50.7 ps over 14059 registers, mean 197.9 ps; macros -20.3 to -8.7 ps
+  PASS  the ECO's nets routed without violation, timing read at SS, TT, FF, clock slew read at TT   (first pass)
+  PASS  the ECO's nets routed without violation, timing read at SS, TT, FF, clock slew read at TT   (second pass)
+  PASS scan-sim 16 chains, 14242 flops, 1051 shift cycles
+  PASS reset-sim 27 outputs defined and 20 payloads unknown only while their valid is low, 24 cycles after release (rtl, synthesized netlist)
+  PASS feedthrough-sim latency 2 cycles on all 576 bits (rtl, final netlist)
+  PASS loop-latency loop latency 6 cycles (bound 7)
+
+Weaknesses left: the first pass times the nets that it makes without wires,
+and the second pass makes its own few changes (one hold buffer here) on the
+same kind of estimate, read afterwards only by its report and the sign-off;
+a setup repair's pin swap keeps its nets' wires until the route's second
+round; the repeater's cell is one setting, chosen from this one repeater's
+figures, not by the stage for each net; the kept clock leaf of lane 3's
+multiplier stands at 59.1 ps against the 60 ps limit, on the ECO's
+extraction, which gave sign-off's figure to 0.1 ps on run r11.

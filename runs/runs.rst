@@ -89,6 +89,10 @@ r11    51513bb  eco          +0.004     0.000     +0.004       n/a       0      
 r11    ff395d9  eco          +0.004     0.000     -0.012       n/a       0         n/a          repeater before the skew balance: FF hold -11.8 ps, clock pins 65.2 ps
 r11    5e9e057  eco          +0.004     0.000     -0.005       n/a       0         n/a          repeater after the balance: FF hold -5.3 ps, clock pins 65.2 ps, trunk 94.39%
 r11    5e9e057  signoff      +0.004     0.000     -0.005       0         0         n/a          FAIL: slack (FF hold -5.3 ps) and clocks (65.2 ps at TT); own trunk 94.39%; 26 passed
+t29    3776be3  eco trial    +0.006     0.000     +0.006       n/a       0         n/a          two passes, repeater a copy of its SLVT driver: macro 47.7 ps ahead at SS (window 40)
+r12    8a4e7d7  eco          +0.006     0.000     +0.005       n/a       0         n/a          r11's route; pass 1: 40 changes, BUFx4 repeater; pass 2: 1 hold buffer; clock 59.1 ps
+r12    41c0933  signoff      +0.006     0.000     +0.005       0         0         n/a          slack and clocks fail only on stale pending rows; every own check passes, trunk 95.44%
+r12    43777a8  signoff      +0.006     0.000     +0.005       0         0         n/a          SIGNOFF PASS, 28 passed; every own check passes; release 1.1
 ====== ======== ============ ========== ========= ============ ========= ========= ============ =============================================
 
 Records: ``i1-place.rst``, ``i2-place.rst``, ``c1-ci.rst``, ``p1-signoff.rst``
@@ -99,4 +103,4 @@ detailed route and sign-off verdict), ``c2-ci.rst`` (CI times),
 runs r4 to global route, trials t8 to t13), ``r5-r6-tree.rst`` (runs r5 and r6 on a new machine,
 trials t14 to t18), ``r7-eco.rst`` (r6's verdict, runs r7 and r8, trials t20 to t23), ``r9-release.rst``
 (trials t24 to t27 and the release run r9), ``r10-release.rst`` (release 1.1: its
-faults and tests, runs r10 and r11).
+faults and tests, runs r10 to r12, trials t28 and t29).

@@ -4,8 +4,8 @@
 graph in memory by two dependent reads a step (row entry, then column entry),
 and returns the visited vertices as path records on a 256-bit AXI4-Stream.
 Four lanes each retire one uniform or alias step per cycle while the read
-latency stays under about 110 cycles. It is one flat ASAP7 block of 93,330
-placed cells after routing and the ECO stage (78,079 at synthesis, run r11)
+latency stays under about 110 cycles. It is one flat ASAP7 block of 93,328
+placed cells after routing and the ECO stage (78,079 at synthesis, run r12)
 and 24 SRAM macros, built for 1.0 GHz at SS (0.63 V, 100 C). The specification's Size section
 gives the count by unit against the plan's estimate of about 50,000.
 
@@ -15,16 +15,13 @@ run records in `runs/`.
 
 ## Status
 
-![routed layout of run r11: macros grey, cells by kind, signal wires on M6 and M7 pale, clock trunk red](doc/route.png)
+![routed layout of run r12: macros grey, cells by kind, signal wires on M6 and M7 pale, clock trunk red](doc/route.png)
 
-**Release 1.1 is not signed off.** Its layout run r11 at 5e9e057 gives
-`SIGNOFF FAIL rwe (not signed off): 26 passed; failed: slack, clocks`, and
-the own check `backend-checks` misses the trunk share (94.39%): FF hold
--5.3 ps on 4 endpoints and 65.2 ps of clock slew at TT on 2 pins, each
-traced to the ECO stage on r11's routed database (section Closed and open). Every other
-item of the command and every other own check passes, the throughput goal
-among them. The last signed-off block is release 1.0 (run r9, section
-Release 1.0), whose layout does not hold release 1.1's RTL.
+**Release 1.1 is signed off.** Its layout run r12 at 43777a8 gives
+`SIGNOFF PASS rwe: 28 passed` in both modes at every corner, and every own
+check passes, the throughput goal among them (section Release 1.1). Run r12
+is run r11's layout with the ECO stage in two passes; r11's own ECO left
+FF hold, clock slew and the trunk share short (`runs/r10-release.rst`).
 
 Release 1.1 mends three faults of release 1.0 (section Release 1.1,
 `runs/r10-release.rst`):
@@ -50,42 +47,43 @@ tests of the six cases, which fail on release 1.0 and pass on 1.1. Release
 on release 1.0's database, so no ECO script or metal patch of release 1.0's
 layout is left outside the flow.
 
-The picture shows r11's routed block, drawn by `flow/scripts/route_picture.py`
+The picture shows r12's routed block, drawn by `flow/scripts/route_picture.py`
 (the recipe of `make route-picture`) from the rule checks' layout facts:
 SRAM macros dark grey, flops blue, other cells tan, signal wires on M6 and
 M7 pale grey, clock wires on M6 and M7 orange (leaves) and red (trunk).
 
 The table gives the targets against measured results; each figure names the
-run and commit that made it. Run r11 is release 1.1; rows that name r9 or
-an earlier run are release 1.0's and were not measured again.
+run and commit that made it. Runs r11 (stages to the detailed route) and
+r12 (its ECO stage and sign-off) are release 1.1; rows that name r9 or an
+earlier run are release 1.0's and were not measured again.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF FAIL: 26 passed; failed `slack` (hold at FF) and `clocks` (clock-pin slew at TT); own check `backend-checks` fails on the trunk share; every other own check passes (release 1.0: SIGNOFF PASS, 28 passed, r9, 6fcdfdd) | r11, 5e9e057 |
-| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | `slack` 34 of 36 items: worst setup +3.9 ps (SS); hold SS +9.9, TT +11.1 ps, FF -5.3 ps (miss: `u_lane0.u_path.read_pointer[0]` to the address inputs of lane 0's path buffer macro, 4 of 30,226 endpoints, 15.8 ps in all); ECO report: setup SS +3.9 ps, hold SS +10.6, TT +11.9, FF -5.3 ps (miss, TNS -15.8 ps) | r11, 5e9e057 |
-| Timing, `shift` | setup and hold >= 0 at 10 ns | setup +4.81 ns (SS); hold as in `func` (FF -5.3 ps, the same 4 endpoints) | r11, 5e9e057 |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT (sign-off's `clocks`) | 0 pins over their Liberty limit at any corner (ECO report); clock pins: 2 of 15,161 over 60 ps at TT, worst 65.2 ps at `u_lane0.u_sampler.s1_state[26]/CLK` (miss) | r11, 5e9e057 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS and FF | SIGNOFF PASS: 28 passed (not applicable: frozen, antenna, rebuilt, levels, faults, record); every own check passes | r12, 43777a8 |
+| Timing after extraction, `func` | setup and hold >= 0 at 1.0 ns, SS, TT and FF, 5% OCV | `slack` 36 of 36 items: setup SS +5.8 ps (`u_core_reset_sync.synchronized` to `u_counters.steps[81]`), TT +136.2, FF +199.7 ps; hold SS +9.3, TT +11.8, FF +5.4 ps (`u_packer.skid_data[116]` to the scan input of `u_lane1.u_sampler.s5_hash[21]`); second ECO pass's report: setup SS +5.8 ps, hold SS +11.2, TT +12.1, FF +5.4 ps | r12, 43777a8 |
+| Timing, `shift` | setup and hold >= 0 at 10 ns | setup +4.81 ns (SS); hold as in `func` (FF +5.4 ps) | r12, 43777a8 |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT (sign-off's `clocks`) | 0 pins over their Liberty limit at any corner; clock pins: 0 of 15,159 over 60 ps at TT, worst 59.1 ps at `u_lane3.u_sampler.u_multiply.sum[35]/CLK` (second ECO pass's report; `clocks` passes) | r12, 43777a8 |
 | Timing after global route, `func` | estimate | SS setup +4.3 ps; hold SS +27.2, TT +20.2, FF +13.3 ps | r11, f57e6b5 |
 | Global route | no overflow, reserved tracks blocked | no overflow, 28.12% of resources; repair added 891 cells | r11, f57e6b5 |
 | Detailed route | no violation | 0 violations, 0 antenna violations, 1,938 s on 14 threads at 17.2 GB | r11, f57e6b5 |
-| ECO stage | repairs the last misses on the routed database | 46 instances new or resized, 16 SLVT twins without new wire; core skew at SS 95.9 to 73.0 ps; route round 1 left 7 violations, round 2 (its own session, 6 nets) none; 338 s and 1,269 s (16.7 GB) | r11, 5e9e057 |
-| Power | (recorded) | 208.51 mW at TT on the bench's workload run at 1.0 GHz | r11, 5e9e057 |
-| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 (sign-off's `bench`, 16 of 16 items, on release 1.1) | r11, 5e9e057 |
-| Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 (sign-off's `bench`) | r11, 5e9e057 |
-| Loop latency | <= 7 cycles | 6 cycles (`sim-checks`; sign-off's `bench` also reads 6) | r11, 5e9e057 |
-| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the final netlist (`sim-checks`) | r11, 5e9e057 |
-| Scan chains | 16, within 10% | 16 chains, 14,242 flops, 1,051 shift cycles with length and polarity in the final netlist (`sim-checks`) | r11, 5e9e057 |
-| Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low, RTL and synthesized netlist (`sim-checks`) | r11, 5e9e057 |
+| ECO stage | repairs the last misses on the routed database | first pass: 40 instances new or resized (29 hold buffers, 9 copies of split clock leaves, 1 clock repeater, 1 sized clock driver), 20 SLVT twins without new wire, core skew at SS 98.0 to 73.0 ps, route 6 then 0 violations, 394 s and 1,470 s (16.7 GB); second pass on its routed database: 1 hold buffer, 2 nets routed without violation, 295 s and 783 s | r12, 43777a8 (8a4e7d7) |
+| Power | (recorded) | 208.50 mW at TT on the bench's workload run at 1.0 GHz | r12, 43777a8 |
+| Throughput, cache off, latency 100 | >= 3,900 steps per 1,000 cycles | 4,000 (sign-off's `bench`, 16 of 16 items, on release 1.1) | r12, 43777a8 |
+| Throughput, cache on, low hit rate | >= 3,900 (design review S5) | 3,969 (sign-off's `bench`) | r12, 43777a8 |
+| Loop latency | <= 7 cycles | 6 cycles (`sim-checks`; sign-off's `bench` also reads 6) | r12, 43777a8 |
+| Feedthrough | exactly two cycles | 2 cycles on all 576 bits, RTL and the final netlist (`sim-checks`) | r12, 43777a8 |
+| Scan chains | 16, within 10% | 16 chains, 14,242 flops, 1,051 shift cycles with length and polarity in the final netlist (`sim-checks`) | r12, 43777a8 |
+| Reset | no control output unknown after reset | 27 outputs defined, 20 payloads unknown only while their valid is low, RTL and synthesized netlist (`sim-checks`) | r12, 43777a8 |
 | Cells at synthesis | about 45,000 | 78,079 standard cells and 24 macros | r11, f57e6b5 |
-| Cells | about 50,000 placed | 80,621 placed, 92,397 after the tree, 93,288 after global route and detailed route, 93,330 after the ECO (taps aside) | r11, f57e6b5; 5e9e057 |
+| Cells | about 50,000 placed | 80,621 placed, 92,397 after the tree, 93,288 after global route and detailed route, 93,328 after the ECO's two passes (taps aside) | r11, f57e6b5; r12, 43777a8 |
 | `TAGS` | 64 to 128 | 128 (throughput needs it) | i1, 9b5613a |
-| SLVT share | <= 28% | 2.05% on the final database (1,910 of 93,330 cells) | r11, 5e9e057 (own check) |
+| SLVT share | <= 28% | 2.04% on the final database (1,908 of 93,328 cells) | r12, 43777a8 (own check) |
 | Starting utilization, outline | 48%, 2:1, at most 44,430 um2 | 48.09%, die 297.984 x 149.040 um (44,411 um2), core 296.904 x 147.960 um | r11, f57e6b5 |
-| Core skew | <= 80 ps | SS 73.0, TT 58.8, FF 53.9 ps over 14,059 registers; macros -38.6 to -7.2 ps from the register mean at SS (window -40 to 0) | r11, 5e9e057 (own check) |
-| Static IR drop | <= 2% per rail | VDD 0.88% (6.15 mV), VSS 1.05% (7.35 mV) (`ir` passes) | r11, 5e9e057 |
-| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 94.39% of 7,573.7 um in 174 trunk nets (miss; the ECO's repeater net `net29753` has all its 71.3 um on M2 to M4, and without it the share is 95.29%; estimate at global route 95.52%); 0 abutting padded cells of 21,439; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks (178,152 shapes read) | r11, 5e9e057 (own check) |
-| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, crossings, structure, equiv, rtl, lvs, drc and routing pass | r11, 5e9e057 |
-| Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r11, 5e9e057 |
+| Core skew | <= 80 ps | SS 73.0, TT 56.8, FF 50.7 ps over 14,059 registers; macros -38.9 to -7.5 ps from the register mean at SS (window -40 to 0) | r12, 43777a8 (own check) |
+| Static IR drop | <= 2% per rail | VDD 0.88% (6.15 mV), VSS 1.05% (7.36 mV) (`ir` passes) | r12, 43777a8 |
+| Rule figures | 95% of trunk wire on M6 and M7; no padded cells abutting; no shape on a reserved track | trunk share 95.44% of 7,565.8 um in 174 trunk nets (estimate at global route 95.52%); 0 abutting padded cells of 21,439; 0 shapes on the 583 M6 and 1,164 M7 reserved tracks (178,144 shapes read) | r12, 43777a8 (own check) |
+| Netlist checks | signoff function and logic groups | lock, design, bench, coverage, mutants, gatesim (24 of 24), size, crossings, structure, equiv, rtl, lvs, drc and routing pass | r12, 43777a8 |
+| Mutants, coverage | signoff bars | signoff mutants (2 of 2 items) and coverage (3 of 3 items) pass | r12, 43777a8 |
 
 ## RTL freeze
 
@@ -96,7 +94,7 @@ are unchanged since. Release 1.1 changes the RTL only through
 `rwe_control_registers`, `rwe`), for the three faults whose failing tests
 are listed in `runs/r10-release.rst`. On release 1.1 coverage stands at
 99.3% of lines and 99.1% of branches and the bench catches 30 of 30 and 20
-of 20 mutants (fbed538), and sign-off's `coverage` and `mutants` pass again in run r11; both run in CI. Any later RTL change needs a reason
+of 20 mutants (fbed538), and sign-off's `coverage` and `mutants` pass again in runs r11 and r12; both run in CI. Any later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 The 2:1 outline at 48% starting utilization gives a die of 297.984 x
@@ -147,7 +145,7 @@ It builds every stage from synthesis to the routed database, GDS and views
 free and the pins in placement order, Liberty and SPEF for SS, TT and FF,
 each corner in a session of its own, the scan-inserted netlist, the scan
 chain description, and the SDC of both modes; `doc/integration.rst`, section
-Views), with the ECO stage on the routed database before the finish, then runs
+Views), with the ECO stage in two passes on the routed database before the finish, then runs
 `signoff run signoff/rwe.toml` in full (both modes, every corner) beside the
 project's own checks:
 
@@ -155,7 +153,7 @@ project's own checks:
 |---|---|---|
 | floorplan, scan and constraints | `checks` | outline, utilization, macros, chains, both modes' constraints |
 | rule figures, SLVT, skew | `backend-checks` | trunk wire on M6 and M7, padded cells, reserved tracks, SLVT share, core skew |
-| ECO stage | `eco-checks` | its nets routed without fall-back, no router or antenna violation left, timing and clock slew read at every corner |
+| ECO stage | `eco-checks` | in each of its two passes: its nets routed without fall-back, no router or antenna violation left, timing and clock slew read at every corner |
 | LEF abstract | `views-checks` | no shape on a reserved track, every port once, pin sides and order, supply pins on M9 (each Liberty view is compared with the block's own port timing as `make views` builds it) |
 | scan shift | `scan-sim` | every chain shifts a pattern with its length and polarity |
 | four-state reset | `reset-sim` | no control output unknown after reset (Icarus) |
@@ -174,8 +172,13 @@ with 8 jobs, most of them in its SDC audits. The ECO's route runs in rounds,
 each in a session of its own on the previous round's database: the first
 routes the ECO's nets, and each later one (up to `ECO_ROUTE_ROUNDS` +
 `ECO_ROUTE_WIDE_ROUNDS`) takes up the nets that the router's violations
-name; in run r11 two rounds took 1,269 s in all. Detailed routing needs the
-machine's memory to itself.
+name; in run r11 two rounds took 1,269 s in all. The ECO stage then runs a
+second time, in `build/rwe/eco2`, on the first pass's routed database:
+its repairs are timed there on extracted wires, whereas the first pass
+times the nets that it makes without wires. The second pass's database
+(`11_eco.odb`) goes to the finish; in run r12 the second pass took 51 s
+to extract, 295 s to repair (one hold buffer) and 783 s to route its two
+nets. Detailed routing needs the machine's memory to itself.
 
 The supply is fed over the block's M9 pins, which cover every M9 strap over
 its full length; sign-off's static drop analysis feeds each rail there.
@@ -184,39 +187,40 @@ its full length; sign-off's static drop analysis feeds each rail there.
 
 ## Release 1.1
 
-Release 1.1's layout so far is commit 5e9e057 as built by run r11
-(`runs/r10-release.rst`, section Run r11): one build folder, empty at the start, in a clean clone of
-the repository on the replacement machine; `make eco` at f57e6b5 built
-synthesis to the ECO stage, later commits changed only the ECO stage's and
-its route's files, and `make signoff SIGNOFF_FLAGS=--record` at 5e9e057
-built the finish, the views and the own checks and ran the sign-off command
-in full. Its verdict:
+Release 1.1 is commit 43777a8 as built by runs r11 and r12
+(`runs/r10-release.rst`, sections Run r11 and Run r12). Run r11 built every
+stage from synthesis to the detailed route at f57e6b5 in one build folder,
+empty at the start, in a clean clone of the repository on the replacement
+machine (runs r10 and r11 gave equal figures at every stage from empty
+folders). Run r12 took a copy of that folder into a clean clone, where
+those stages were found up to date by their content signatures; `make eco`
+at 8a4e7d7 built the ECO stage's two passes (later commits change only the
+order of two definitions in `flow/backend.mk` and `signoff/pending`), and
+`make signoff SIGNOFF_FLAGS=--record` at 43777a8 built the finish, the views
+and the own checks and ran the sign-off command in full. Its verdict:
 
-    SIGNOFF FAIL rwe (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with the own check `backend-checks` failing on the trunk share and every
-other own check passing. Its `--record` output was not committed, since
-`runs/signoff.csv` stays the record of the signed-off release 1.0; r11's
-figures are in its run record.
+with every own check passing. `runs/signoff.csv` is its record.
 
-Views as r11 built them in `build/rwe/views/` (SHA-256). The GDS and SPEF
+Views as r12 built them in `build/rwe/views/` (SHA-256). The GDS and SPEF
 files carry the date of their writing (the GDS in its library and structure
 records, the SPEF in `*DATE`), so a rebuild gives other sums for them; the
 LEF abstract, the netlist, the scan chain description, the SDC and the
 Liberty files carry no date. The LEF abstract equals release 1.0's.
 
-    325e9c760586bd644cacb2f55f2791e75f7881da997cd9c0e05d42d1e5476067  rwe.gds
+    7db636d57d88240226fa6fa06fd5667612a7f6d420c2bd6db92bf1b5add39615  rwe.gds
     a1aeb9b8be3be5d71426d21775d7696e9796567aad4359a5a3a5da9b6bf9855e  rwe.lef
-    b1b87e632f1872031b31dbce2a540bd45e8af4fb13a45d2a41235c1c1671ec5c  rwe.v
+    cdcd180e928fe0314d7903bb9611bd276f8b7642a8ff763b96090d73983a6ff0  rwe.v
     a1d8b871a30963b464e353b9981ef1df1e6cdf87a460395bffe3b992419df9c7  rwe_chains.txt
-    b7f9d09bb29b59a1d8675ad9a075dc540e80d48e7cada56a97a4591030c40dc8  rwe_func.sdc
-    69985ba0a8b52b6cb70f48c482cad371e6a4e619590e3480a2f8af23406114d7  rwe_shift.sdc
-    44b505dec620779ff75aeb9d139552d45e904b24ac04faa5aeb2d3658fa50d6c  rwe_SS.lib
-    91e56ae0134a80c709050a9b8c315481880eb1badee36eba6794a5c067c69471  rwe_TT.lib
-    1386d497f4d75a94da8e3e310cb2809f7d2b62a7b3ccc1c3a661a5cabeea81ec  rwe_FF.lib
-    da8ea2ad350b3cc7c640a52950cb3287a3d01dc0987ae771538c423f09f3c60a  rwe_SS.spef
-    8595fa6023fe90c96ee27e8213e38fec2c34ebdd6b9c0c016041f4b348e814c3  rwe_TT.spef
-    4345a260a1d522355d4e6478791076fd4b89d23db45929f738a00efac11d45b7  rwe_FF.spef
+    d1de20baff704cd3484a25f08be15b397fdf6baf28509240ca1f9580946c8254  rwe_func.sdc
+    7f2ea3165efe92469ec2d2e2a3347c09577f749c5e1adaac2e5c451a53752632  rwe_shift.sdc
+    920d5a3f01ce03568ecb76d95ee07c52468c5eab7471862d128e444cad5d2ded  rwe_SS.lib
+    a7101ee175a84842395921ff40b8e0dab9e0c0669416329d27e00cf53415141b  rwe_TT.lib
+    0f17a440083268d3e28f52fd3ac347ab3efacee1d2427a881ddca5890f80de51  rwe_FF.lib
+    4c40423776075d336e8a36d4556dcd4436ae5601e16df6854cece753ac1d6e3e  rwe_SS.spef
+    84558874c3134f87fdbec06ee02cec65c401c23ce13620f26dc5c28b259e01b4  rwe_TT.spef
+    0bfbdd7acb35221d7dbd7b3a5391f86304357667e57373fd97bc45104ff87e99  rwe_FF.spef
 
 ## Release 1.0
 
@@ -230,8 +234,8 @@ the own checks, with the sign-off command in full. Its verdict:
 
     SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-**The block is signed off.** Its `runs/signoff.csv` is the record that later runs are
-compared with. An earlier declaration of release 1.0 named commit 544e749
+Release 1.0 was signed off; its record in `runs/signoff.csv` was replaced
+by release 1.1's (run r12). An earlier declaration of release 1.0 named commit 544e749
 and run r1, SIGNOFF FAIL (`runs/r1-release.rst`); run r9 replaces it.
 
 Views as r9 built them in `build/rwe/views/` (SHA-256; the GDS and SPEF
@@ -272,31 +276,20 @@ mutants and coverage; both modes' constraints; the flow from synthesis to
 the routed database, the ECO stage, GDS and views in `make`, one script and
 one saved database a stage; the own checks and their faulty inputs; the
 views and integration notes (`doc/integration.rst`); release 1.0 (run r9,
-6fcdfdd): SIGNOFF PASS in both modes at every corner, with every own check
-passing.
+6fcdfdd) and release 1.1 (run r12, 43777a8): SIGNOFF PASS in both modes at
+every corner, with every own check passing.
 
-Open: release 1.1's sign-off. Run r11 at 5e9e057 misses three limits,
-each listed in `signoff/pending` with its figure, and each traced to the
-ECO stage's last changes (`runs/r10-release.rst`, section Run r11):
+Open: nothing in `signoff/pending`. Release 1.1 (run r12, 43777a8)
+passes the sign-off command and every own check.
 
-- Hold at FF, -5.3 ps on 4 endpoints at the address inputs of lane 0's
-  path buffer macro (`slack`, both modes): the macro's clock now passes the
-  ECO's new repeater `eco_clock_repeater_1`, whose nets the ECO's hold
-  repair timed on estimated wires, before they were routed.
-- Clock slew at TT, 65.2 ps at `u_lane0.u_sampler.s1_state[26]/CLK`
-  (`clocks`): the ECO sized the leaf's driver (57.7 ps after its SLVT swap,
-  under the 60 ps limit but over the ECO's 56 ps aim), and the net's new
-  route is slower than the old.
-- Trunk share 94.39% (`backend-checks`): the repeater's output net has its
-  71.3 um on M2 to M4. The ECO makes the repeater before the global router
-  starts tracking, so the net gets no global route, only a guide over its
-  pins on M1 to M4; the same long run on thin metal, by inference not yet
-  measured, makes the macro's clock late.
-
-Next: make the repeater once the global router tracks, so that its nets
-get trunk-layer guides, time the ECO's hold repair on its routed wires, and
-size a clock driver only when its slew after the SLVT swap is over the
-limit itself.
+Weaknesses left, from the ECO stage (`runs/r10-release.rst`, section Run
+r12): its first pass times the nets that it makes without wires, and the
+second pass, which reads them on their routed wires, makes its own few
+changes (one hold buffer in r12) on the same kind of estimate, which only
+its report and the sign-off then read; a setup repair's pin swap keeps its
+nets' wires, which the route's second round mends; the clock repeater's
+cell is one setting (`ECO_CLOCK_REPEATER`), chosen from r11's one
+repeater, not by the stage for each net.
 
 Recorded against the specification's estimate, not a miss of a limit:
 
