@@ -201,7 +201,8 @@ and the own checks and ran the sign-off command in full. Its verdict:
 
     SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with every own check passing. `runs/signoff.csv` is its record.
+with every own check passing. `runs/signoff.csv` is its record. Later commits change only the README, the run records and the
+documents.
 
 Views as r12 built them in `build/rwe/views/` (SHA-256). The GDS and SPEF
 files carry the date of their writing (the GDS in its library and structure
