@@ -129,9 +129,10 @@ the flow through global placement with its checks, `signoff run --early` on
 the placed database, the floorplan and scan check, and the four-state reset
 simulation. `.ci/run` installs what it uses and runs the same command.
 `make ci` runs its parts side by side in three jobs of two threads (eight
-threads at most); one whole `.ci/run` at f57e6b5 took 17:49 in a clean
-clone with an empty HOME on the replacement machine (Debian 13.6), beside
-run r11's clock tree stage (at fbed538 on the earlier machine: 19:20;
+threads at most); one whole `.ci/run` at 0a4d93a took 18:37 in a clean
+clone with an empty HOME on the replacement machine (Debian 13.6), with the
+machine otherwise idle (at f57e6b5: 17:49 beside run r11's clock tree
+stage; at fbed538 on the earlier machine: 19:20;
 release 1.0: 33:02, `runs/c2-ci.rst`; the CI service reported 1,573 s for
 the last landing of release 1.0). Most of it is timing-driven global
 placement and the two Verilator builds of the bench.
