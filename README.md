@@ -196,14 +196,17 @@ machine (runs r10 and r11 gave equal figures at every stage from empty
 folders). Run r12 took a copy of that folder into a clean clone, where
 those stages were found up to date by their content signatures; `make eco`
 at 8a4e7d7 built the ECO stage's two passes (later commits change only the
-order of two definitions in `flow/backend.mk` and `signoff/pending`), and
-`make signoff SIGNOFF_FLAGS=--record` at 43777a8 built the finish, the views
-and the own checks and ran the sign-off command in full. Its verdict:
+order of two definitions in `flow/backend.mk` and `signoff/pending`);
+`make signoff SIGNOFF_FLAGS=--record` at 41c0933 built the finish, the
+views and the own checks, and its sign-off command failed only on the rows
+left in `signoff/pending` for misses that no longer occurred; at 43777a8,
+with those rows gone, the same command found every stage up to date, ran
+the own checks again and the sign-off command in full. Its verdict:
 
     SIGNOFF PASS rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with every own check passing. `runs/signoff.csv` is its record. Later commits change only the README, the run records and the
-documents.
+with every own check passing. `runs/signoff.csv` is its record. Later
+commits change only the README, the run records and the documents.
 
 Views as r12 built them in `build/rwe/views/` (SHA-256). The GDS and SPEF
 files carry the date of their writing (the GDS in its library and structure
